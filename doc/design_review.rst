@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each
+finding below was shown with a concrete failing case, and the plan and the
+interface specification were corrected. Testbench runs are named by their
+``+test=`` value. The two open items could not be settled from the plan alone
+and are decided at the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With 8 credits each returned 8 cycles after its word, a credit serves one
+       word every 10 cycles, which is 94.1 M words/s against 100 M offered. A core
+       reset alone with 8 words in the serializer restored 8 credits and overran
+       it, and late credits then lifted the count above 8.
+     - high
+     - The serializer must return each credit within 6 cycles (credits minus 2).
+       The count saturates at its reset value. The serializer is reset by
+       ``rst_n``, so outstanding credits are void on both sides.
+     - ``workload`` with every credit returned at exactly 6 cycles, ``reset``
+       (core reset alone with credits outstanding), the RTL assertion on the cap,
+       ``make model`` (credit link)
+   * - DR-2
+     - A one-shot toggle transfer is back at 0 after two updates, so a ring reset
+       restores the shadow without a transfer and port 0 keeps lane 3 remapped
+       while readback says none. A core reset re-enabled a port that the ring had
+       disabled. Two updates one ring cycle apart changed the shadow while a port
+       loaded it (010 to 100 loaded as 000 or 110).
+     - high
+     - A request and acknowledge loop runs continuously and copies a hold
+       register that stays stable for the whole round, so every copy follows the
+       shadow within one round after any update or reset.
+     - ``ring`` (updates one ``cfg_clk`` cycle apart, ring reset after an even
+       number of updates), ``reset`` (core and port resets alone with a
+       non-default configuration), each checked after the settle time
+   * - DR-3
+     - Inverter-clocked capture flops stitched after rising-edge flops take their
+       predecessor's new value half a cycle later, so each such pair holds one bit
+       and a flush leaves the chain up to 7 cycles early.
+     - high
+     - The falling-edge flops are stitched at the head of each port chain by the
+       project's own script.
+     - scan shift simulation of the final netlist (exact length of every chain, a
+       pattern that sets every flop independently)
+   * - DR-4
+     - The testbench sees only the ports, where a word waiting at the merger is
+       invisible and 15% idle output is normal at 100 of 117.6 M words/s. A
+       prefetch queue one entry short streams 5 words in 6 cycles, and a
+       sustained run that never backs up a FIFO still counts no bubble.
+     - high
+     - The specification gives the latency L and the cycle in which a returned
+       credit can be spent. A bubble is an idle output cycle while the
+       testbench's credit count is above zero and a word has been inside for
+       longer than L. The runs add a phase with ``hit_valid`` held high and credit
+       stalls of about 2,000 cycles released at 6 cycles per credit, with every
+       port and with port 0 alone.
+     - ``workload``, ``drain`` (every port, port 0 alone), goals
+       ``bench_max_merge_bubbles`` and ``bench_max_lost_words`` at 0, ``make
+       model`` (FIFO pipeline, a five-entry queue must fail)
+   * - DR-5
+     - Beat 0 launched at rising edge E is valid from E + 4.5 to E + 11 ns and is
+       captured by the falling-edge flop at E + 10. Read as sampled at the first
+       rising edge with the frame high, the frame appears one beat late, every
+       lane byte shifts by one beat and nearly every nibble fails parity. A
+       testbench written from the same text would agree with the wrong RTL.
+     - medium
+     - Beats are named by the edge that launches them, and a beat pair is a
+       falling-edge sample with the rising-edge sample after it.
+     - ``beats`` (single set bits at event positions 0, 7, 24 and 31 on every
+       port, from a transmitter model written from the specification)
+   * - DR-6
+     - An asynchronous port reset wired to the core side of the elastic buffer
+       clears read-valid and pointer flops at any point of the core cycle while
+       the parity check and FIFO write logic run on. The FIFO pointer can then
+       advance without its write, and a word written 1,024 words earlier is sent.
+     - medium
+     - A reset from the other domain reaches each side only through that side's
+       ``reset_sync``, in assertion and in release. The write side clears its
+       pointer only after the read side has acknowledged.
+     - ``reset`` (port reset alone in mid-traffic at several phases of the core
+       clock, every word already in the FIFO delivered intact and in order)
+   * - DR-7
+     - The rule that ``EB_DEPTH`` must be even is false, because the middle
+       2 x depth codes of a reflected Gray code close with a one-bit change for
+       any depth. The power-of-two full pattern misjudges 80 of the 2,304 pointer
+       pairs at depth 24, and 16 words read as full.
+     - low
+     - Any depth from 16 to 32 is allowed, and the fill level comes from decoded
+       indices.
+     - ``fill`` (elastic buffer filled to exactly ``EB_DEPTH`` with the core clock
+       stopped, at the built depth), a unit check of the pointer sequence and fill
+       level at every depth from 16 to 32
+   * - DR-8
+     - A lower-row pin edge at 35% of a 1,190 um core puts the macro rows 391 um
+       apart instead of leaving a 130 um channel. The 0.79 mm2 south band would
+       then hold about 0.55 mm2 of cells after scan, about 82% after clock tree
+       and repair, beside 110 pins and four macro pin edges.
+     - high
+     - The lower row stands directly below the channel with its pin edge at about
+       58% of the core height, so the south band is about 1.37 mm2 at about 45%.
+     - trial placement congestion map and global-route overflow, the floorplan
+       check script (utilization per region)
+   * - DR-9
+     - Scan replacement before placement adds about 0.10 mm2, so an outline sized
+       from the synthesized area starts at 57% instead of 53%. A 1.6:1 core inside
+       a 20 um ring margin gives a 1.58:1 die.
+     - medium
+     - The core is sized from the netlist that enters the floorplan, with scan
+       flops in place, and the 1.6:1 ratio applies to the die.
+     - the floorplan check script (utilization within one point of 53% at the
+       first placement, die ratio from the DEF)
+   * - DR-10
+     - The plan took the port clock's insertion delay (about 1.1 ns at the slow
+       corner) off the lane hold, which is right only if the budget is referred to
+       the pin. Referred to the mean clock arrival, a 4.5 ns maximum reads as
+       3.4 ns, which is looser than the specification's.
+     - medium
+     - The lane budgets are held against the forwarded clock's edge at its pin,
+       on both edges, with about 0.3 ns of delay padding on the lanes.
+     - sign-off port budget items for ``p*_lane*`` and ``p*_frame``, lane hold at
+       the slow and fast corners
+   * - DR-11
+     - A framing flag carried by the next good word is never written while a link
+       misframes continuously, so the counter reads 0.
+     - low
+     - A discarded partial word enters the elastic buffer as an error-only entry,
+       which the core counts and drops.
+     - ``framing`` (a misframing phase with no complete word, then a readback)
+   * - DR-12
+     - A capture taken a fixed number of ring cycles after the snapshot request
+       reads a half-updated snapshot when a core reset or a slow acknowledgement
+       comes between.
+     - low
+     - The captured readback carries a status bit that tells whether the
+       acknowledgement had returned.
+     - ``ring`` (a capture before the acknowledgement, and one across a core
+       reset)
+   * - DR-13
+     - Shifted state can hold pointer codes outside the Gray sequence, so
+       functional operation directly after scan shift can misjudge fill levels.
+     - low
+     - Every domain must be reset together after scan shift.
+     - scan shift simulation, which ends with the common reset and a short
+       functional check
+   * - DR-14
+     - After a port reset the deserializer can complete a word before the lane
+       map and enable copy are restored, so the word is remapped with the reset
+       value of the map, or accepted on a port that the ring has disabled.
+     - high
+     - A port accepts no word until its configuration copy has been loaded after
+       its reset.
+     - ``reset`` (port reset alone with a non-default lane map and with the port
+       disabled, words sent from the first ``pN_clk`` cycle after the reset)
+   * - DR-15
+     - An asynchronous port reset just before an elastic-buffer write edge can
+       clear part of an entry while the write pointer still advances, and the
+       core then reads the half-cleared entry as a word.
+     - high
+     - The port reset acts synchronously on every register that feeds or
+       controls buffer writes, and the buffer storage has no reset.
+     - ``reset`` (port reset asserted at each phase of a word's transfer into the
+       buffer), sign-off clock-domain crossing check
+   * - DR-16
+     - A core reset during a readback tears the snapshot while the status bit
+       still marks it valid.
+     - medium
+     - The snapshot registers have no reset and change only on a new request.
+       The core reset withdraws the acknowledgement and lasts long enough for the
+       ring domain to see it.
+     - ``ring`` (a capture across a core reset loads status 0, and repeated
+       captures without an update load the same snapshot)
+   * - DR-17
+     - No ring operation was defined to request a snapshot, so neither the RTL
+       nor the testbench can tell when a capture holds current counters.
+     - medium
+     - ``cfg_update`` requests the snapshot and clears the status bit at that
+       edge. A capture 8 or more ``cfg_clk`` cycles later loads the new snapshot.
+     - ``ring`` (a capture in the cycle after an update loads status 0, and one 8
+       cycles after it loads status 1 with counters from after the update)
+   * - DR-18
+     - The effect of the port enable on words already queued was undefined, so
+       disabling a port could drop or split words, and its error counts were
+       open.
+     - low
+     - The enable gates word acceptance in the port domain at word boundaries.
+       Words already accepted are still sent, and a disabled port counts nothing.
+     - ``enable`` (disable with words queued, all of them delivered, no errors
+       counted while disabled, the next complete word accepted after re-enable)
+   * - open 1
+     - The sign-off clock check may time the falling-edge capture flops from the
+       rising edge and place them outside the port-skew window.
+     - open
+     - If the first timing run shows it, those flops are listed as a timing
+       offset in the sign-off configuration, with the reason.
+     - first timing run, sign-off port skew items
+   * - open 2
+     - The SRAM's address and data-in hold time is about 0.9 ns at the slow
+       corner.
+     - open
+     - Those pins are padded with delay cells at the slow corner, which costs
+       little setup.
+     - sign-off hold at the slow and fast corners with extracted parasitics

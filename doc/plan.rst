@@ -1,0 +1,319 @@
+Palila-RDM plan
+===============
+
+Palila-RDM is the readout data merger of a hybrid pixel readout chip. On a tracker
+module one chip in five drives the uplink, and this block merges the event streams
+of the four neighbouring chips with the chip's own hits. Each neighbour stream
+arrives on a source-synchronous DDR link, is deserialized and realigned in its own
+clock domain, crosses into the 117.6 MHz core clock through an elastic buffer, is
+parity-checked and is stored in a 1,024-word SRAM FIFO. A round-robin merger takes
+one word per cycle from the four FIFO prefetch queues and the local hit bus while
+the serializer has returned credits, and sends one 36-bit word per core cycle.
+
+The block is one flat level, ``palila_rdm``, on IHP SG13G2, with eight
+RM_IHPSG13_1P_512x32_c2_bm_bist macros. The behaviour at the ports and in the
+configuration ring is specified in the interface document (Palila-RDM interface).
+
+Data flow and rates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Rate
+     - Note
+   * - each port link
+     - 12.5 M words/s
+     - one 32-bit word per four 50 MHz cycles
+   * - hit bus
+     - up to 50 M words/s
+     - valid/ready, back-pressured through ``hit_ready``
+   * - all sources
+     - up to 100 M words/s
+     - 
+   * - merger
+     - 117.6 M words/s
+     - one word per core cycle
+
+The merger therefore has 15% of spare capacity at the highest offered load. Its
+round robin skips empty sources, so the hit bus gets every cycle that the ports
+leave. While every source is backed up each source gets a fifth of the cycles,
+23.5 M words/s, so a port backlog drains at 11 M words/s above its arrival rate.
+
+Credits limit the merger to one word every r + 2 cycles per credit, where r is the
+serializer's return delay. With 8 credits one word per cycle needs r of at most 6,
+which is the serializer's contract.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - DDR capture
+     - ``link_capture``
+     - ``pN_clk``, both edges
+     - samples frame and six lanes on both edges into one 14-bit beat pair per cycle
+   * - deserializer
+     - ``link_deserializer``
+     - ``pN_clk``
+     - aligns on the frame strobe, assembles the 48 lane bits of a word, flags a discarded partial word
+   * - lane remap
+     - ``lane_remap``
+     - ``pN_clk``
+     - replaces one of lanes 0 to 4 with the spare lane, per the port's lane map
+   * - elastic buffer
+     - ``elastic_buffer``
+     - ``pN_clk`` to ``clk``
+     - Gray-pointer asynchronous FIFO, ``EB_DEPTH`` entries of 41 bits
+   * - parity check
+     - ``parity_check``
+     - ``clk``
+     - eight nibble parities, per-lane and framing error counters
+   * - event FIFO
+     - ``event_fifo``
+     - ``clk``
+     - 1,024 x 32 FIFO in two 512 x 32 banks, bank scheduler, bank mux
+   * - prefetch queue
+     - ``prefetch_queue``
+     - ``clk``
+     - six-entry queue between the FIFO and the merger
+   * - hit bus buffer
+     - ``hit_buffer``
+     - ``clk``
+     - two-entry buffer with registered ``hit_ready``
+   * - merger
+     - ``merger``
+     - ``clk``
+     - round robin over five sources, credit count, output register
+   * - configuration ring
+     - ``config_ring``
+     - ``cfg_clk``
+     - ring, shadow registers, transfer loops into the port domains, counter snapshot
+   * - wrappers
+     - ``sram_512x32``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - 
+     - the kit's SRAM, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
+
+The port units form ``port_slice``, which is instantiated four times.
+
+Memories
+--------
+
+Each port FIFO is two RM_IHPSG13_1P_512x32_c2_bm_bist banks (416.64 x 191.34 um,
+signal pins on the bottom edge on Metal2, Metal1 to Metal4 blocked, power pins on
+Metal4). The bank is selected by the FIFO address's least significant bit, so a
+read stream alternates banks. A read has priority over a write to the same bank
+and the write waits one cycle, so reads never stall and a write waits at most one
+cycle. A port writes at most one word per 9.4 core cycles, so the wait never
+accumulates.
+
+A read reaches the prefetch queue in four core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 1
+     - request registered (address, ``A_MEN``, ``A_REN``)
+   * - 2
+     - macro clocked, read
+   * - 3
+     - the bank's own data register captures ``A_DOUT`` at the macro pins
+   * - 4
+     - bank mux selects between the two data registers, word written into the queue
+
+The budget of cycle 3 is the tight one. At the slow corner the macro's
+clock-to-output is 6.45 ns. With 0.25 ns of uncertainty, the 5% derate on the
+macro (0.32 ns) and the scan flop's setup of about 0.4 ns, 1.08 ns of the 8.5 ns
+period remain for the wire from the pins to the data register and for clock skew.
+The data register is therefore placed at the macro pins, and the bank mux follows
+it. The macro's address and data-in hold time at the slow corner is about 0.9 ns,
+which the flow pads with delay cells.
+
+The queue holds six entries: four for reads in flight and two more because its
+space signal is registered. One port can therefore stream one word per cycle.
+
+The usable macro set is derived from the installed kit with every 512x64 shape
+removed, and synthesis and the flow link only against that set, so an instance of
+the withdrawn macro fails to link.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, func
+     - Period, shift
+   * - ``clk``
+     - chip clock tree
+     - 8.5 ns
+     - 40 ns
+   * - ``p0_clk`` to ``p3_clk``
+     - forwarded by each neighbour
+     - 20 ns
+     - 40 ns
+   * - ``cfg_clk``
+     - configuration ring
+     - 50 ns
+     - 40 ns
+
+All clocks are mutually asynchronous and there are no generated clocks. The DDR
+capture uses the falling edge of ``pN_clk`` through an inverter on the clock path,
+since the kit has only rising-edge flops.
+
+Every crossing is a two-flop synchronizer on a Gray-coded pointer, a toggle
+request or acknowledgement, or a level reset, or it is data held stable by such a
+handshake (elastic-buffer entries, the configuration hold register, the counter
+snapshot). Nothing crosses bit by bit. In the constraints every path between
+clocks is bounded by ``set_max_delay`` of one core period (8.5 ns) with the hold
+check cut, which keeps each crossing's skew below one period of its fastest clock.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``test_mode`` and ``scan_en``
+are 1 and every clock runs at 25 MHz. There are eight chains, one for each port
+domain, three for the core domain and one for the ring domain. In each port chain
+the falling-edge capture flops come first, so every chain shifts one bit per cycle
+without lockup latches. Clock gates are sg13g2_slgcp_1 with their test enable on
+``scan_en``. With ``test_mode`` at 1 each internal reset follows its pin.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through
+a ``reset_sync`` in its domain. A reset from another domain reaches a register
+only through a synchronizer of the register's own domain, in assertion as well as
+release. An elastic buffer is reset when either of its domains is. Its write side
+clears its Gray pointer only once the read side has acknowledged that it is in
+reset, and neither side leaves reset before both have. The port reset acts on the
+registers that feed or control buffer writes at a ``pN_clk`` edge, so a write is
+either complete or absent, and the buffer's storage has no reset.
+
+The minimum reset length of 400 ns covers, at the functional frequencies, the
+slowest handshake that a reset must clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Time
+   * - elastic buffer: reset synchronizer in the other domain, acknowledgement back
+     - 3 clk + 3 pN_clk cycles, 86 ns
+   * - snapshot acknowledgement seen low by the ring after a core reset
+     - 3 cfg_clk cycles, 150 ns
+   * - configuration loop: request and acknowledgement round
+     - about 5 cfg_clk cycles, 250 ns
+
+Latency
+-------
+
+A port word takes about 3 ``pN_clk`` cycles from its last beat to the elastic
+buffer (60 ns), 2 to 3 core cycles through the pointer synchronizer, and about 14
+core cycles through the parity check, the FIFO write, the four-cycle read, the
+queue, the merger and the output register (120 ns), about 210 ns in all. The
+interface states L = 400 ns, which leaves margin for the synchronizer phase and a
+write wait. A hit word takes 2 cycles through the buffer and the merger, against
+L = 8 cycles.
+
+Size
+----
+
+The parameter that moves area most is ``EB_DEPTH``, the elastic buffer depth per
+port, planned at 24 and accepted from 16 to 32. The pointers run through 2 x
+``EB_DEPTH`` Gray codes taken from the middle of a six-bit reflected Gray code,
+which close with a one-bit change for any depth in that range. Full and empty are
+judged from decoded indices, since the power-of-two full pattern does not hold for
+other depths.
+
+The plan estimated about 7,000 flip-flops, 4,000 of them in the elastic buffers
+(4 x 24 x 41 = 3,936), and about 28,000 cells in all.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with the long side south. The core is sized so that
+the standard cells of the netlist entering the floorplan, with scan flops in place,
+together with the macros fill 53% of it. The eight macros cover 8 x 79,720 um2 =
+0.638 mm2.
+
+The macros stand in two rows, all in R0 with their pins facing south:
+
+* the upper row is flush with the north core edge and holds ports 1 and 2;
+* a channel of about 130 um below the upper row holds the FIFO controllers and
+  data registers of ports 1 and 2;
+* the lower row stands directly below the channel, with port 0's two banks flush
+  with the west core edge and port 3's with the east, leaving a centre gap.
+
+The south band under the lower row holds the link front-ends above their pins, the
+elastic buffers and parity checks beside them, the FIFO controllers of ports 0 and
+3 at their banks' pins, the four prefetch queues, and the hit bus buffer, merger
+and output register centred above the hit bus and output pins. Ports 1 and 2 reach
+the channel through the centre gap. The configuration ring sits along the west
+edge.
+
+Pins
+~~~~
+
+The south edge carries, from west to east, port 0, port 1, the hit bus, ``clk``
+and ``rst_n``, the output bus, port 2 and port 3, 110 pins. Within a link group the
+forwarded clock sits between its lanes. The west edge carries the configuration
+ring and the test ports, 25 pins. The pin-order files of the flow give the exact
+order and are its only source.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps across the macros' Metal4 power pins, and
+TopMetal1 straps and ring. The block's supply pins are its TopMetal1 straps, which
+the chip joins from TopMetal2. The block leaves TopMetal2 empty, so the kit's
+TopMetal2 spacing rule (TM2.bR) is met by construction. Signal routing uses Metal1
+to TopMetal1. Static IR drop is at most 3% on each rail, fed at the TopMetal1 pins.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - port lanes and frame
+     - ``pN_clk``, each edge, at the pin
+     - 1.0 min, 4.5 max
+     - 
+   * - hit bus
+     - ``clk``
+     - 3.4
+     - 3.4 (``hit_ready``)
+   * - output bus
+     - ``clk``
+     - 3.8 (``out_credit``)
+     - 3.8
+   * - configuration ring
+     - ``cfg_clk``
+     - 20
+     - 20
+   * - scan data
+     - chain clock
+     - 25% of the period
+     - 25% of the period
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at slow and fast, with
+5% OCV and an uncertainty of 0.25 ns for setup and 0.05 ns for hold on every
+clock. Drivers are sg13g2_buf_4 and every output is loaded with 20 fF.
+
+The lane budgets are held against the forwarded clock's edge at its pin, because
+clock and data arrive together at the pins and the port clock's insertion delay is
+inside the block. Each lane is captured half a forwarded cycle after its launch,
+so it has 10 - 4.5 = 5.5 ns for setup plus the insertion delay, and 1.0 ns of hold
+minus the insertion delay, which delay cells on the lanes make up.
