@@ -437,8 +437,8 @@ While a domain is in reset, no interface behind it accepts a transfer:
 * ``out_valid`` is 0 and ``out_credit`` is ignored while the core is in reset;
 * a port accepts no word while it or the core is in reset, and none until its
   configuration copy has been loaded after its reset. A word whose first beat
-  pair is captured within 4 ``pN_clk`` cycles after ``pN_rst_n`` rises is
-  ignored without counting. Every word that starts 1 us or more after the
+  pair is captured at one of the first three rising edges of ``pN_clk`` after
+  ``pN_rst_n`` rises is ignored without counting. Every word that starts 1 us or more after the
   port's reset, the core reset and the ring reset have all ended is accepted;
 * while the ring is in reset, ``cfg_shift``, ``cfg_capture`` and ``cfg_update``
   are ignored and ``cfg_out`` is 0.

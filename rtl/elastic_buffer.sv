@@ -1,5 +1,5 @@
 module elastic_buffer #(
-    parameter int EB_DEPTH = 24
+    parameter int EB_DEPTH = 32
 ) (
     input  logic        port_clk,
     input  logic        link_rst_n,

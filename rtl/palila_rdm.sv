@@ -1,5 +1,5 @@
 module palila_rdm #(
-    parameter int EB_DEPTH = 24
+    parameter int EB_DEPTH = 32
 ) (
     input  logic        clk,
     input  logic        rst_n,
