@@ -25,7 +25,7 @@ and are decided at the run named.
      - The serializer must return each credit within 6 cycles (credits minus 2).
        The count saturates at its reset value. The serializer is reset by
        ``rst_n``, so outstanding credits are void on both sides.
-     - ``workload`` with every credit returned at exactly 6 cycles, ``reset``
+     - ``workload`` with every credit returned at exactly 6 cycles, ``resets``
        (core reset alone with credits outstanding), the RTL assertion on the cap,
        ``make model`` (credit link)
    * - DR-2
@@ -39,7 +39,7 @@ and are decided at the run named.
        register that stays stable for the whole round, so every copy follows the
        shadow within one round after any update or reset.
      - ``ring`` (updates one ``cfg_clk`` cycle apart, ring reset after an even
-       number of updates), ``reset`` (core and port resets alone with a
+       number of updates), ``ring`` and ``resets`` (core and port resets alone with a
        non-default configuration), each checked after the settle time
    * - DR-3
      - Inverter-clocked capture flops stitched after rising-edge flops take their
@@ -62,7 +62,7 @@ and are decided at the run named.
        longer than L. The runs add a phase with ``hit_valid`` held high and credit
        stalls of about 2,000 cycles released at 6 cycles per credit, with every
        port and with port 0 alone.
-     - ``workload``, ``drain`` (every port, port 0 alone), goals
+     - ``workload``, ``workload`` drain phases (every port, port 0 alone), goals
        ``bench_max_merge_bubbles`` and ``bench_max_lost_words`` at 0, ``make
        model`` (FIFO pipeline, a five-entry queue must fail)
    * - DR-5
@@ -74,7 +74,7 @@ and are decided at the run named.
      - medium
      - Beats are named by the edge that launches them, and a beat pair is a
        falling-edge sample with the rising-edge sample after it.
-     - ``beats`` (single set bits at event positions 0, 7, 24 and 31 on every
+     - ``lanes`` (single set bits at event positions 0, 7, 24 and 31 on every
        port, from a transmitter model written from the specification)
    * - DR-6
      - An asynchronous port reset wired to the core side of the elastic buffer
@@ -85,8 +85,8 @@ and are decided at the run named.
      - A reset from the other domain reaches each side only through that side's
        ``reset_sync``, in assertion and in release. The write side clears its
        pointer only after the read side has acknowledged.
-     - ``reset`` (port reset alone in mid-traffic at several phases of the core
-       clock, every word already in the FIFO delivered intact and in order)
+     - ``sweep_link`` and ``resets`` (port reset alone in mid-traffic at several
+       phases of the core clock, every word already in the FIFO delivered intact and in order)
    * - DR-7
      - The rule that ``EB_DEPTH`` must be even is false, because the middle
        2 x depth codes of a reflected Gray code close with a one-bit change for
@@ -95,8 +95,8 @@ and are decided at the run named.
      - low
      - Any depth from 16 to 32 is allowed, and the fill level comes from decoded
        indices.
-     - ``fill`` (elastic buffer filled to exactly ``EB_DEPTH`` with the core clock
-       stopped, at the built depth), a unit check of the pointer sequence and fill
+     - the elastic buffer unit bench (filled to exactly ``EB_DEPTH`` with the core
+       clock stopped) and its check of the pointer sequence and fill
        level at every depth from 16 to 32
    * - DR-8
      - A lower-row pin edge at 35% of a 1,190 um core puts the macro rows 391 um
@@ -157,7 +157,7 @@ and are decided at the run named.
      - high
      - A port accepts no word until its configuration copy has been loaded after
        its reset.
-     - ``reset`` (port reset alone with a non-default lane map and with the port
+     - ``resets`` (port reset alone with a non-default lane map and with the port
        disabled, words sent from the first ``pN_clk`` cycle after the reset)
    * - DR-15
      - An asynchronous port reset just before an elastic-buffer write edge can
@@ -166,7 +166,7 @@ and are decided at the run named.
      - high
      - The port reset acts synchronously on every register that feeds or
        controls buffer writes, and the buffer storage has no reset.
-     - ``reset`` (port reset asserted at each phase of a word's transfer into the
+     - ``sweep_link`` (port reset asserted at each phase of a word's transfer into the
        buffer), sign-off clock-domain crossing check
    * - DR-16
      - A core reset during a readback tears the snapshot while the status bit
@@ -192,7 +192,7 @@ and are decided at the run named.
      - low
      - The enable gates word acceptance in the port domain at word boundaries.
        Words already accepted are still sent, and a disabled port counts nothing.
-     - ``enable`` (disable with words queued, all of them delivered, no errors
+     - ``framing`` (disable with words queued, all of them delivered, no errors
        counted while disabled, the next complete word accepted after re-enable)
    * - open 1
      - The sign-off clock check may time the falling-edge capture flops from the

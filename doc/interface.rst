@@ -232,6 +232,15 @@ newest, so the words delivered from a port are always in the order the port
 received them, without duplicates, and a word is either delivered intact or
 counted as dropped.
 
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each port's elastic buffer holds 32 words (``EB_DEPTH``). It cannot fill while
+``clk`` runs, because the core takes a word from it at least every second cycle.
+If ``clk`` stops while a port receives words, the port keeps the first 32 words
+that it accepts and delivers them, in order, once ``clk`` runs again. A port must
+not be sent more than 32 words while ``clk`` is stopped.
+
 Hit bus
 -------
 
@@ -471,6 +480,12 @@ The block has full scan in eight chains, each within one clock domain.
      - ``clk``
    * - 7
      - ``cfg_clk``
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional
+operation, except that each internal reset follows its pin directly, in assertion
+and in release, and a reset of one domain no longer reaches the registers of
+another. The elastic buffer between two domains must then be reset through both
+pins together. ``scan_out`` is undefined in this mode.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge of
 its clock while ``scan_en`` and ``test_mode`` are 1. In the shift mode every clock
