@@ -74,7 +74,8 @@ module elastic_buffer #(
     logic [5:0]  write_code_seen;
     logic [5:0]  write_level;
     logic [5:0]  read_index;
-    logic [4:0]  read_entry;
+    logic [EB_DEPTH-1:0] read_select;
+    logic [40:0] selected_word;
     logic [5:0]  read_code;
     logic [5:0]  read_code_seen;
     logic [5:0]  read_level;
@@ -197,15 +198,15 @@ module elastic_buffer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index <= FIRST_INDEX;
-            read_entry <= 5'd0;
+            read_select <= EB_DEPTH'(1);
             read_code <= 6'd0;
         end else if (read_hold) begin
             read_index <= FIRST_INDEX;
-            read_entry <= 5'd0;
+            read_select <= EB_DEPTH'(1);
             read_code <= 6'd0;
         end else if (load) begin
             read_index <= next_index(read_index);
-            read_entry <= next_entry(read_entry);
+            read_select <= {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
             read_code <= encode(next_index(read_index));
         end
     end
@@ -228,7 +229,14 @@ module elastic_buffer #(
         .gclk    (output_clk)
     );
 
+    // one-hot and-or select: a binary mux select drives too many cells to close 8.5 ns
+    always_comb begin
+        selected_word = '0;
+        for (int e = 0; e < EB_DEPTH; e++)
+            selected_word = selected_word | (storage[e] & {41{read_select[e]}});
+    end
+
     always_ff @(posedge output_clk)
-        rd_word <= storage[read_entry];
+        rd_word <= selected_word;
 
 endmodule
