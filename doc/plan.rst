@@ -234,7 +234,26 @@ judged from decoded indices, since the power-of-two full pattern does not hold f
 other depths.
 
 The plan estimated about 7,000 flip-flops, 4,000 of them in the elastic buffers
-(4 x 24 x 41 = 3,936), and about 28,000 cells in all.
+(4 x 24 x 41 = 3,936), and about 28,000 cells in all. The count is the
+synthesized netlist's logic cells, without buffers, ties and macros. The first
+synthesis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EB_DEPTH``
+     - Logic cells
+     - Flip-flops
+   * - 24
+     - 20,558
+     - 7,824
+   * - 32
+     - 23,155
+     - 9,136
+
+The estimate was high, so the depth nearest 28,000 cells within the accepted
+range is 32, and the design is built with ``EB_DEPTH`` = 32. Each port's elastic
+buffer then holds 32 words of 41 bits.
 
 Floorplan
 ---------
