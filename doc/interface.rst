@@ -135,10 +135,11 @@ asynchronous to every other.
      - out
      - 8
      - chain clock
-     - scan chain outputs, 0 in functional operation
+     - scan chain outputs, each the last flop of its chain
 
-In functional operation ``test_mode`` and ``scan_en`` are held at 0. The scan
-ports are described under `Scan`_.
+In functional operation ``test_mode`` and ``scan_en`` are held at 0, and
+``scan_out`` carries the state of each chain's last flop, which has no function
+there. The scan ports are described under `Scan`_.
 
 Port links
 ----------
@@ -491,4 +492,5 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edg
 its clock while ``scan_en`` and ``test_mode`` are 1. In the shift mode every clock
 runs at 25 MHz. In each port chain the flops that capture on the falling edge come
 first, so that every chain shifts one bit per cycle. With ``test_mode`` at 1 each
-internal reset follows its pin directly. The chain lengths are given in the plan.
+internal reset follows its pin directly. The chain lengths are given in the plan,
+and the stitch stage writes the ordered chain list beside its database.

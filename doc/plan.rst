@@ -185,6 +185,30 @@ the falling-edge capture flops come first, so every chain shifts one bit per cyc
 without lockup latches. Clock gates are sg13g2_slgcp_1 with their test enable on
 ``scan_en``. With ``test_mode`` at 1 each internal reset follows its pin.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Falling-edge flops at the head
+   * - 0 to 3
+     - ``p0_clk`` to ``p3_clk``
+     - 1,431 each
+     - 7 each (frame and six lanes)
+   * - 4 to 6
+     - ``clk``
+     - 1,022 each
+     - 
+   * - 7
+     - ``cfg_clk``
+     - 454
+     - 
+
+The lengths are those of the stitched placement at ``EB_DEPTH`` 32 (9,244 scan
+flops). The stitch stage writes each chain's ordered flop list, and the scan shift
+simulation checks every chain against it.
+
 Resets
 ------
 
