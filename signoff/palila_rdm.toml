@@ -88,3 +88,8 @@ scheme = "other"
 from = ["u_config_ring.snapshot"]
 to = ["u_config_ring.ring"]
 reason = "the snapshot changes only on a synchronized request, and a capture loads it with the status bit that says whether the acknowledgement had returned"
+
+[[extra_bench]]
+top = "palila_rdm_tb"
+files = ["model/palila_rdm_model.sv", "tb/palila_rdm_tb.sv"]
+plusargs = ["+test=saturate"]
