@@ -30,12 +30,6 @@ from = ["rst_n", "p*_rst_n", "cfg_rst_n"]
 reason = "in scan shift test_mode takes every internal reset straight from its pin, and the tester holds the resets inactive while it shifts"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["g_port[*].u_port.u_elastic_buffer.read_hold", "g_port[*].u_port.u_elastic_buffer.write_ack"]
-reason = "in scan shift the elastic buffer pointers clear from the port reset pin, so the reset handshake between its sides only shifts"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
@@ -58,8 +52,8 @@ reason = "ring reset, asserted asynchronously and released through reset_sync in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index", "g_port[*].u_port.u_elastic_buffer.read_code"]
-reason = "elastic buffer pointers in Gray code, one bit changing per step; synthesis merges the top bit of write_code with write_index, which is equal"
+from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index", "g_port[*].u_port.u_elastic_buffer.read_code", "g_port[*].u_port.u_elastic_buffer.read_index"]
+reason = "elastic buffer pointers in Gray code, one bit changing per step; synthesis merges the top bit of each Gray code with the equal top bit of its index"
 
 [[crossing]]
 scheme = "synchroniser"
