@@ -30,7 +30,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	OBJECTS_DIR=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all macros synth floorplan place check-floorplan check-macros test-checks bench early unit model ci FORCE
+.PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench early unit model ci \
+	check-floorplan-final check-macros-final signoff FORCE
 
 all: place
 
@@ -55,7 +56,9 @@ $(PNR_DIR)/$(1).stamp: $(2) FORCE
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	mkdir -p $(PNR_DIR)/logs
-	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | grep -v ODB-0227 | tee $(PNR_DIR)/logs/$(1).log
+	start=$$$$(date +%s); \
+	openroad -no_init -exit -threads $$(or $$(THREADS_$(1)),$$(NUM_CORES)) flow/scripts/$(3).tcl 2>&1 | grep -v ODB-0227 | tee $(PNR_DIR)/logs/$(1).log; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/$(1).log
 endef
 
 $(eval $(call stage,2_1_scan,$(NETLIST),scan,))
@@ -71,12 +74,77 @@ $(PNR_DIR)/timing.stamp: $(PNR_DIR)/3_3_dpl.odb FORCE
 $(PNR_DIR)/reports/timing.txt: $(PNR_DIR)/timing.stamp
 	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	for mode in func shift; do \
-		MODE=$$mode $(OPENROAD) flow/scripts/timing.tcl 2>&1 | grep -v ODB-0227 > $(PNR_DIR)/logs/3_4_timing_$$mode.log; \
-		grep "^timing $$mode" $(PNR_DIR)/logs/3_4_timing_$$mode.log; \
+		MODE=$$mode $(OPENROAD) flow/scripts/timing.tcl 2>&1 | grep -v ODB-0227 > $(PNR_DIR)/logs/3_timing_$$mode.log; \
+		grep "^timing $$mode" $(PNR_DIR)/logs/3_timing_$$mode.log; \
 	done > $@
 	cat $@
 
+# scan chains: the stitch script takes over the stage as soon as it is in the tree
+STITCH_SCRIPT := $(wildcard flow/scripts/scan_stitch.tcl)
+ifneq ($(STITCH_SCRIPT),)
+$(eval $(call stage,3_4_stitch,$(PNR_DIR)/3_3_dpl.odb,scan_stitch,))
+else
+$(PNR_DIR)/3_4_stitch.stamp: $(PNR_DIR)/3_3_dpl.odb FORCE
+	$(STAMP) $@ $<
+
+$(PNR_DIR)/3_4_stitch.odb: $(PNR_DIR)/3_4_stitch.stamp
+	mkdir -p $(PNR_DIR)/logs
+	echo "3_4_stitch: no flow/scripts/scan_stitch.tcl, chains left open and 3_3_dpl.odb copied unchanged" | tee $(PNR_DIR)/logs/3_4_stitch.log
+	cp $(PNR_DIR)/3_3_dpl.odb $@
+endif
+
+# clock trees, routing and fill on both corners
+CORNER_SCRIPTS := flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SDC_FUNC)
+
+$(eval $(call stage,4_1_cts,$(PNR_DIR)/3_4_stitch.odb,cts,$(CORNER_SCRIPTS)))
+$(eval $(call stage,5_1_grt,$(PNR_DIR)/4_1_cts.odb,global_route,$(CORNER_SCRIPTS)))
+
+# the router's result depends on its thread count, so routing stages run on a fixed eight
+THREADS_5_2_route := 8
+THREADS_6_2_eco := 8
+$(eval $(call stage,5_2_route,$(PNR_DIR)/5_1_grt.odb,detail_route,))
+$(eval $(call stage,6_1_fill,$(PNR_DIR)/5_2_route.odb,fill,))
+$(eval $(call stage,6_2_eco,$(PNR_DIR)/6_1_fill.odb,eco,$(CORNER_SCRIPTS) $(PNR_DIR)/6_1_fill_max.spef $(PNR_DIR)/6_1_fill_min.spef))
+$(eval $(call stage,6_final,$(PNR_DIR)/6_2_eco.odb,final,))
+
+# timing of the final layout in each mode, on its own extraction
+$(PNR_DIR)/reports/final_timing.txt: $(PNR_DIR)/6_final.odb flow/scripts/final_timing.tcl $(CORNER_SCRIPTS) $(SDC_SHIFT)
+	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	for mode in func shift; do \
+		MODE=$$mode $(OPENROAD) flow/scripts/final_timing.tcl 2>&1 | grep -v ODB-0227 > $(PNR_DIR)/logs/6_timing_$$mode.log; \
+		grep "^final $$mode" $(PNR_DIR)/logs/6_timing_$$mode.log; \
+	done > $@
+	cat $@
+
+# GDS from the DEF that the final stage writes beside its database, streamed from the DEF's own folder,
+# where the technology's LEF paths start
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+STREAM_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/stream_gds.py
+	cd $(PNR_DIR) && klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
+		-rd in_def=6_final.def -rd gds=$@ -rd top=$(DESIGN_NAME) \
+		-rd tech=$(KLAYOUT_TECH) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+
+# layout picture for the documents, from the final GDS
+runs/layout.png: $(PNR_DIR)/6_final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=1000
+
 floorplan: $(PNR_DIR)/2_3_pdn.odb
+
+cts: $(PNR_DIR)/4_1_cts.odb
+
+grt: $(PNR_DIR)/5_1_grt.odb
+
+route: $(PNR_DIR)/5_2_route.odb
+
+final: $(PNR_DIR)/reports/final_timing.txt
+
+gds: $(PNR_DIR)/6_final.gds
+
+picture: runs/layout.png
 
 place: $(PNR_DIR)/reports/timing.txt
 
@@ -106,3 +174,20 @@ model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
 ci: bench place check-floorplan check-macros test-checks early
+
+# the whole sign-off run on the final layout, then the project's own checks; each runs, and any failure fails the target
+SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks
+
+check-floorplan-final: $(PNR_DIR)/6_final.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-macros-final: $(PNR_DIR)/6_final.gds
+	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
+	status=0; \
+	signoff run signoff/palila_rdm.toml -j $(NUM_CORES) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

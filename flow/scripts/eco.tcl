@@ -1,0 +1,77 @@
+set stage_input $::env(PNR_DIR)/6_1_fill.odb
+source $::env(FLOW_SCRIPTS)/load_corners.tcl
+read_repair_constraints
+set block [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+
+# parasitics of the routed layout as the fill stage extracted them, maximum RC at slow and minimum at fast
+read_spef -corner slow $::env(PNR_DIR)/6_1_fill_max.spef
+read_spef -corner fast $::env(PNR_DIR)/6_1_fill_min.spef
+lassign [report_stage "eco before"] setup_wns setup_tns hold_wns
+lassign [electrical_violations] slew capacitance fanout
+puts "eco before: $slew slew, $capacitance capacitance, $fanout fanout violations"
+set electrical [expr {$slew + $capacitance + $fanout}]
+
+if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $electrical == 0} {
+    puts "eco: nothing to fix, routed database passed on unchanged"
+    write_db $::env(PNR_DIR)/6_2_eco.odb
+    return
+}
+
+# placement and pins of every net before the edits, to find the nets whose wires must go
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# repair_design would count antenna diodes as loads, so it runs only on a real slew, capacitance or fanout miss
+if {$electrical} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -setup_margin 0.02 -hold_margin 0.02 -verbose
+detailed_placement
+check_placement -verbose
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$changed} break
+        set inst [$iterm getInst]
+        set changed [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+puts "eco: wires removed from $touched nets"
+
+global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+detailed_route \
+    -output_drc $reports/6_2_eco_drc.rpt \
+    -verbose 1
+puts "eco: [drt::detailed_route_num_drvs] DRC markers"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(PNR_DIR)/6_2_eco.odb

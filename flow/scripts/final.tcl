@@ -1,0 +1,19 @@
+set stage_input $::env(PNR_DIR)/6_2_eco.odb
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $::env(PNR_DIR)/6_final.odb
+write_def $::env(PNR_DIR)/6_final.def
+
+# extraction drops the router's patches, so it comes after the database and DEF are written
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# the rules are nominal, and sign-off takes 1.12 and 0.88 of their capacitance as maximum and minimum RC
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(PNR_DIR)/6_final_max.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(PNR_DIR)/6_final_min.spef

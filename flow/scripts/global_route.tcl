@@ -1,0 +1,56 @@
+set stage_input $::env(PNR_DIR)/4_1_cts.odb
+source $::env(FLOW_SCRIPTS)/load_corners.tcl
+read_repair_constraints
+set reports $::env(PNR_DIR)/reports
+file mkdir $reports
+
+# layers: TopMetal2 belongs to the chip
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+
+# the lower layers are held back to leave the detailed router room for pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage "grt before repair"
+
+# repair on global-route parasitics, each followed by legalization and a reroute of the moved nets.
+# Sign-off's maximum RC has 12% more capacitance than these estimates, so slew and capacitance keep a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup_margin 0.05 -hold_margin 0.03 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# antennas: diodes with a margin on the ratio, since detailed routes run longer than their guides
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/5_1_antennas.txt
+
+estimate_parasitics -global_routing
+lassign [report_stage "grt"] setup_wns setup_tns hold_wns
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/5_1_grt_hold.txt
+puts [format "grt: %d slew, %d capacitance, %d fanout violations" {*}[electrical_violations]]
+
+# detailed routing starts only from a route that nearly meets timing, and global_route has already stopped on any
+# overflow. The ECO stage takes the last hold misses on extracted parasitics.
+set setup_floor -0.1
+set hold_floor -0.05
+if {$setup_wns < $setup_floor || $hold_wns < $hold_floor} {
+    write_db $::env(PNR_DIR)/5_1_grt_rejected.odb
+    error [format "grt: WNS %.3f ns setup, %.3f ns hold, below the floor of %.2f and %.2f ns for detailed routing" \
+        $setup_wns $hold_wns $setup_floor $hold_floor]
+}
+
+write_db $::env(PNR_DIR)/5_1_grt.odb

@@ -1,0 +1,73 @@
+Runs
+====
+
+Setup is at the slow corner, hold the worse of slow and fast, both with
+propagated clocks. Figures before detailed routing rest on estimated
+parasitics. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+   * - :doc:`003 <003_clock_tree_buffers>`
+     - 1c1cbb3
+     - clock tree, buf_2 to buf_16
+     - +0.163
+     - 0
+     - +0.030
+     -
+     -
+     - 972,633
+   * - :doc:`003 <003_clock_tree_buffers>`
+     - 1c1cbb3
+     - clock tree, buf_4 and buf_8
+     - +0.111
+     - 0
+     - +0.030
+     -
+     -
+     - 913,763
+   * - :doc:`004 <004_scan_enable_tree>`
+     - 1c1cbb3
+     - global route, stopped in antenna repair
+     - +0.090
+     - 0
+     - -0.091
+     - 0
+     -
+     - 913,763
+   * - :doc:`005 <005_global_route_gate>`
+     - d3f1661
+     - global route, stopped at the gate
+     - +0.425
+     - 0
+     - -0.029
+     - 0
+     -
+     - 918,966
+   * - :doc:`006 <006_first_route>`
+     - d3f1661
+     - ECO after detailed route
+     - +0.571
+     - 0
+     - -0.011
+     - 0
+     - 0
+     - 919,113
+   * - :doc:`007 <007_first_signoff>`
+     - d3f1661
+     - GDS and whole sign-off run
+     - +0.547
+     - 0
+     - -0.001
+     - 0
+     - 0
+     - 919,211
