@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	OBJECTS_DIR=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench early unit model ci \
+.PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench mutants early unit model ci \
 	check-floorplan-final check-macros-final signoff FORCE
 
 all: place
@@ -162,6 +162,9 @@ test-checks: macros $(PNR_DIR)/3_3_dpl.odb
 bench:
 	signoff run signoff/palila_rdm.toml --only lock,design,bench
 
+mutants:
+	signoff run signoff/palila_rdm.toml --only coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
+
 early: $(PNR_DIR)/3_3_dpl.odb
 	signoff run signoff/palila_rdm.toml --early $(PNR_DIR)/3_3_dpl.odb
 
@@ -173,7 +176,7 @@ unit:
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench place check-floorplan check-macros test-checks early
+ci: bench mutants place check-floorplan check-macros test-checks early
 
 # the whole sign-off run on the final layout, then the project's own checks; each runs, and any failure fails the target
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks
