@@ -302,6 +302,36 @@ and output register centred above the hit bus and output pins. Ports 1 and 2 rea
 the channel through the centre gap. The configuration ring sits along the west
 edge.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at ``EB_DEPTH`` = 32, with 22,178 logic cells in the
+synthesized netlist (commit d3f1661). The netlist entering the floorplan, with
+all 9,244 flops replaced by scan flops, has 775,527 um2 of standard cells, and
+the macros 637,759 um2. At 53% the core must hold 2,666,800 um2, which with the
+20 um ring margin on each side gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 2,123.04 x 1,326.78 um, 2,816,807 um2, 1.600:1
+   * - core
+     - 2,082.72 x 1,281.42 um, 2,668,839 um2
+   * - utilization at the floorplan
+     - 52.96%
+   * - upper row, lower row (lower edge of the macros)
+     - y = 1,112.76 um and y = 791.42 um from the die origin
+   * - channel between the rows
+     - 130 um
+   * - centre gap of the lower row
+     - 375.8 um
+
+The lower row's pin edge lies at 60% of the core height, against the plan's
+estimate of 58%, because the core came out taller than the estimate of 1,225 um.
+
 Pins
 ~~~~
 
