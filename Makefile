@@ -178,7 +178,8 @@ model:
 
 ci: bench mutants place check-floorplan check-macros test-checks early
 
-# the whole sign-off run on the final layout, then the project's own checks; each runs, and any failure fails the target
+# the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
+# the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks
 
 check-floorplan-final: $(PNR_DIR)/6_final.odb
@@ -191,6 +192,6 @@ signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 	status=0; \
 	signoff run signoff/palila_rdm.toml -j $(NUM_CORES) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -65,9 +65,17 @@ puts "eco: wires removed from $touched nets"
 
 global_route -end_incremental -congestion_report_file $reports/6_2_eco_congestion.rpt
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
-detailed_route \
-    -output_drc $reports/6_2_eco_drc.rpt \
-    -verbose 1
+set route_arguments [list -output_drc $reports/6_2_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# rerouted nets can break an antenna rule again, as one did in the first ECO that sign-off checked
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "eco: antenna repair, round $round"
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $reports/6_2_antennas.txt
 puts "eco: [drt::detailed_route_num_drvs] DRC markers"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

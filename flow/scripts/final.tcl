@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 global_connect
 check_placement -verbose
 report_design_area
+puts "final: [check_antennas -report_file $::env(PNR_DIR)/reports/6_final_antennas.txt] nets with antenna violations"
 
 write_db $::env(PNR_DIR)/6_final.odb
 write_def $::env(PNR_DIR)/6_final.def
