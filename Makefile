@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench mutants early unit model ci \
-	check-floorplan-final check-macros-final signoff FORCE
+	check-floorplan-final check-macros-final scan-shift four-state signoff FORCE
 
 all: place
 
@@ -180,7 +180,14 @@ ci: bench mutants place check-floorplan check-macros test-checks early
 
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
-SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks
+SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks scan-shift four-state
+
+scan-shift: $(PNR_DIR)/6_final.odb
+	scripts/scan_shift_sim.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_4_stitch_chains.txt build/checks/scan_shift
+
+four-state: $(NETLIST)
+	scripts/four_state_sim.sh --work build/checks/four_state/rtl
+	scripts/four_state_sim.sh --netlist $(NETLIST) --work build/checks/four_state/synth
 
 check-floorplan-final: $(PNR_DIR)/6_final.odb
 	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
