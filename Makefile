@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench mutants early unit model ci \
-	check-floorplan-final check-macros-final scan-shift four-state signoff FORCE
+	check-floorplan-final check-macros-final scan-shift four-state views signoff FORCE
 
 all: place
 
@@ -177,6 +177,20 @@ model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
 ci: bench mutants place check-floorplan check-macros test-checks early
+
+VIEW_DIR := $(CURDIR)/build/views
+
+views: $(PNR_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typ fast; do \
+		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/palila_rdm.gds
+	cp $(PNR_DIR)/6_final_max.spef $(VIEW_DIR)/palila_rdm_slow.spef
+	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/palila_rdm_typ.spef
+	cp $(PNR_DIR)/6_final_min.spef $(VIEW_DIR)/palila_rdm_fast.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) flow/pins/south.txt flow/pins/west.txt $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
 
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).

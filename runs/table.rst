@@ -3,7 +3,8 @@ Runs
 
 Setup is at the slow corner, hold the worse of slow and fast, both with
 propagated clocks. Figures before detailed routing rest on estimated
-parasitics. Area is the standard-cell area without fill.
+parasitics. Rows that reached a sign-off run give its figures, and the others
+the flow's own. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,21 @@ parasitics. Area is the standard-cell area without fill.
      - 0
      - 0
      - 919,211
+   * - :doc:`008 <008_second_pass>`
+     - 8fd3cca
+     - GDS, sign-off failed on one antenna
+     - +0.538
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 919,580
+   * - :doc:`008 <008_second_pass>`
+     - 8fd3cca
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - +0.538
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 919,585

@@ -12,6 +12,7 @@ write_def $::env(PNR_DIR)/6_final.def
 # extraction drops the router's patches, so it comes after the database and DEF are written
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/6_final.spef
 
 # the rules are nominal, and sign-off takes 1.12 and 0.88 of their capacitance as maximum and minimum RC
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
