@@ -18,6 +18,33 @@ the flow's own. Area is the standard-cell area without fill.
      - Overflow
      - DRC markers
      - Area (um2)
+   * - :doc:`001 <001_synthesis_eb_depth>`
+     - b8aeee1
+     - synthesis, EB_DEPTH 24 and 32
+     -
+     -
+     -
+     -
+     -
+     - 519,520 / 598,232
+   * - :doc:`002 <002_placed_timing>`
+     - 9a780df
+     - detailed placement, binary read mux
+     - -1.328
+     - -37.515
+     -
+     -
+     -
+     -
+   * - :doc:`002 <002_placed_timing>`
+     - d3f1661
+     - detailed placement, one-hot read select
+     - +0.912
+     - 0
+     -
+     -
+     -
+     -
    * - :doc:`003 <003_clock_tree_buffers>`
      - 1c1cbb3
      - clock tree, buf_2 to buf_16
