@@ -15,7 +15,9 @@ counters. The block is one flat level on IHP SG13G2.
 **Status: signed off.** The whole sign-off run (`signoff run
 signoff/palila_rdm.toml`, commit fd7627c) gave SIGNOFF PASS in the modes func and
 shift at the slow, typical and fast corners, and the project's own checks of
-`make signoff` pass on the same database. RTL is frozen at `EB_DEPTH` = 32.
+`make signoff` pass on the same database. Those parts were run one after the
+other; `make signoff` has not yet been run as one command from a clean checkout.
+RTL is frozen at `EB_DEPTH` = 32.
 
 ## Targets and results
 
@@ -82,5 +84,8 @@ Build outputs go to `build/`, which can be a link to a cache folder.
   their arcs. They were read back only for a spot check of one arc
   (`clk` to `out_valid`: 3.40 ns at slow, 1.38 ns at fast, smallest load); no
   chip-level timing has been run with them.
+- `signoff/pending` holds one project row: the specification's locked planned
+  size (`cells = 56000`) is twice the requirements' figure of about 28,000 cells.
+  The design's 22,178 logic cells are within both, and the size check passes.
 - The sign-off `drc` check does not run the kit's density rules; the chip's fill
   step has to meet density.
