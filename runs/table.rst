@@ -117,3 +117,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 919,585
+   * - :doc:`009 <009_make_signoff>`
+     - 77e655b
+     - make signoff, SIGNOFF PASS
+     - +0.538
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 919,585

@@ -15,9 +15,10 @@ counters. The block is one flat level on IHP SG13G2.
 **Status: signed off.** The whole sign-off run (`signoff run
 signoff/palila_rdm.toml`, commit fd7627c) gave SIGNOFF PASS in the modes func and
 shift at the slow, typical and fast corners, and the project's own checks of
-`make signoff` pass on the same database. Those parts were run one after the
-other; `make signoff` has not yet been run as one command from a clean checkout.
-RTL is frozen at `EB_DEPTH` = 32.
+`make signoff` pass on the same database. `make signoff` as one command
+(runs/009_make_signoff.rst) gave SIGNOFF PASS with every project check passing,
+reusing the stages built in run 008; a rebuild from an empty build folder has not
+been timed in one piece. RTL is frozen at `EB_DEPTH` = 32.
 
 ## Targets and results
 
