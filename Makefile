@@ -62,7 +62,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 endef
 
 $(eval $(call stage,2_1_scan,$(NETLIST),scan,))
-$(eval $(call stage,2_2_floorplan,$(PNR_DIR)/2_1_scan.odb,floorplan,$(PIN_DIR)/south.txt $(PIN_DIR)/west.txt))
+$(eval $(call stage,2_2_floorplan,$(PNR_DIR)/2_1_scan.odb,floorplan,$(PIN_DIR)/south.txt $(PIN_DIR)/west.txt flow/outline.tcl))
 $(eval $(call stage,2_3_pdn,$(PNR_DIR)/2_2_floorplan.odb,pdn,))
 $(eval $(call stage,3_1_gpl,$(PNR_DIR)/2_3_pdn.odb,global_place,flow/scripts/constraints.tcl $(SDC_FUNC)))
 $(eval $(call stage,3_2_resize,$(PNR_DIR)/3_1_gpl.odb,resize,flow/scripts/constraints.tcl $(SDC_FUNC)))

@@ -282,9 +282,13 @@ buffer then holds 32 words of 41 bits.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long side south. The core is sized so that
-the standard cells of the netlist entering the floorplan, with scan flops in place,
-together with the macros fill 53% of it. The eight macros cover 8 x 79,720 um2 =
+The die is a 1.6:1 rectangle with the long side south. Up to RTL freeze the core
+was sized so that the standard cells of the netlist entering the floorplan, with
+scan flops in place, together with the macros fill 53% of it. Since the freeze the
+die and core are fixed figures in the floorplan settings (``flow/outline.tcl``),
+since the chip top reserves the outline and the pin positions; the floorplan stage
+prints the utilization that the netlist gives inside them, and the locked goal on
+``die_area_um2`` holds the die. The eight macros cover 8 x 79,720 um2 =
 0.638 mm2.
 
 The macros stand in two rows, all in R0 with their pins facing south:

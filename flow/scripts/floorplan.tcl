@@ -36,8 +36,16 @@ set macro [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
 
-# core from the scan netlist and the macros at the starting utilization
-set utilization 0.53
+# outline fixed at RTL freeze
+source [file join [file dirname $::env(FLOW_SCRIPTS)] outline.tcl]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+foreach {name value step} [list margin_x $margin_x $site_width margin_y $margin_y $row_height \
+        core_width $core_width $site_width core_height $core_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error [format "outline: %s %.3f um is not a whole number of %.3f um steps" $name $value $step]
+    }
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,19 +57,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die at 1.6:1, long side south; the margins hold the supply ring and keep the core on the site grid
-set aspect 1.6
-set margin_x [expr {42 * $site_width}]
-set margin_y [expr {6 * $row_height}]
-set b_term [expr {-(2.0 * $margin_x + 2.0 * $aspect * $margin_y)}]
-set c_term [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b_term + sqrt($b_term * $b_term - 4.0 * $aspect * $c_term)) / (2.0 * $aspect)}]
-set core_height [snap [expr {$die_height - 2.0 * $margin_y}] $row_height]
-set core_width [snap [expr {$aspect * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x}] $site_width]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
