@@ -38,8 +38,11 @@ all: place
 macros:
 	scripts/derive_macros.sh $(KIT_SRAM) $(MACRO_DIR)
 
+# synthesis reads only the top, the file list and the include folders of design.json, so bench edits leave the layout alone
+SYNTH_SETTINGS = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["files"], d.get("inc", [])]))')
+
 $(FLOW_WORK)/synth.stamp: macros FORCE
-	$(STAMP) $@ $(RTL_FILES) design.json flow/config.mk $(SDC_FUNC) $(MACRO_DIR)/macros.txt
+	STAMP_SETTINGS='$(SYNTH_SETTINGS)' $(STAMP) $@ $(RTL_FILES) flow/config.mk $(SDC_FUNC) $(MACRO_DIR)/macros.txt
 
 $(NETLIST): $(FLOW_WORK)/synth.stamp
 	$(ORFS) clean_synth
