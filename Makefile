@@ -30,8 +30,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	OBJECTS_DIR=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros test-checks bench mutants early unit model ci \
-	check-floorplan-final check-macros-final scan-shift four-state views signoff FORCE
+.PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
+	check-floorplan-final check-macros-final check-chains-final scan-shift four-state views reports signoff FORCE
 
 all: place
 
@@ -99,7 +99,7 @@ endif
 # clock trees, routing and fill on both corners
 CORNER_SCRIPTS := flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SDC_FUNC)
 
-$(eval $(call stage,4_1_cts,$(PNR_DIR)/3_4_stitch.odb,cts,$(CORNER_SCRIPTS)))
+$(eval $(call stage,4_1_cts,$(PNR_DIR)/3_4_stitch.odb,cts,$(CORNER_SCRIPTS) flow/scripts/clock_balance.tcl))
 $(eval $(call stage,5_1_grt,$(PNR_DIR)/4_1_cts.odb,global_route,$(CORNER_SCRIPTS)))
 
 # the router's result depends on its thread count, so routing stages run on a fixed eight
@@ -158,7 +158,10 @@ check-floorplan: $(PNR_DIR)/3_3_dpl.odb
 check-macros: $(PNR_DIR)/3_3_dpl.odb
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/3_3_dpl.def
 
-test-checks: macros $(PNR_DIR)/3_3_dpl.odb
+check-chains: $(PNR_DIR)/3_4_stitch.odb
+	$(OPENROAD) scripts/check_chains.tcl
+
+test-checks: macros $(PNR_DIR)/3_3_dpl.odb $(PNR_DIR)/3_4_stitch.odb
 	scripts/test_checks.sh
 
 # sign-off
@@ -179,7 +182,7 @@ unit:
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench mutants place check-floorplan check-macros test-checks early
+ci: bench mutants place check-floorplan check-macros check-chains test-checks early
 
 VIEW_DIR := $(CURDIR)/build/views
 
@@ -195,9 +198,33 @@ views: $(PNR_DIR)/6_final.gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) flow/pins/south.txt flow/pins/west.txt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
+# clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
+# on the final database and the extraction of its corner
+REPORT_DIR := $(CURDIR)/build/reports
+CORNER_SPEF_slow := $(PNR_DIR)/6_final_max.spef
+CORNER_SPEF_typ := $(PNR_DIR)/6_final.spef
+CORNER_SPEF_fast := $(PNR_DIR)/6_final_min.spef
+
+reports: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl scripts/worst_paths.tcl
+	mkdir -p $(REPORT_DIR)
+	for corner in slow typ fast; do \
+		for mode in func shift; do \
+			CORNER=$$corner MODE=$$mode DATABASE=$(PNR_DIR)/6_final.odb SPEF=$(CORNER_SPEF_$$corner) \
+				REPORT=$(REPORT_DIR)/clock_$${corner}_$$mode.csv $(OPENROAD) scripts/clock_report.tcl \
+				> $(REPORT_DIR)/clock_$${corner}_$$mode.log 2>&1 || { tail -5 $(REPORT_DIR)/clock_$${corner}_$$mode.log; exit 1; }; \
+		done; \
+	done
+	for check in slow:max fast:min; do \
+		corner=$${check%:*}; delay=$${check#*:}; \
+		CORNER=$$corner MODE=func DELAY=$$delay DATABASE=$(PNR_DIR)/6_final.odb SPEF=$(CORNER_SPEF_$$corner) \
+			REPORT=$(REPORT_DIR)/paths_$${corner}_$$delay.txt $(OPENROAD) scripts/worst_paths.tcl \
+			> $(REPORT_DIR)/paths_$${corner}_$$delay.log 2>&1 || { tail -5 $(REPORT_DIR)/paths_$${corner}_$$delay.log; exit 1; }; \
+	done
+	grep -h "^clk" $(REPORT_DIR)/clock_*.csv | cut -d, -f1-7
+
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
-SIGNOFF_CHECKS := check-floorplan-final check-macros-final test-checks scan-shift four-state
+SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final test-checks scan-shift four-state
 
 scan-shift: $(PNR_DIR)/6_final.odb
 	scripts/scan_shift_sim.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_4_stitch_chains.txt build/checks/scan_shift
@@ -208,6 +235,9 @@ four-state: $(NETLIST)
 
 check-floorplan-final: $(PNR_DIR)/6_final.odb
 	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-chains-final: $(PNR_DIR)/6_final.odb
+	STITCHED_DB=$< $(OPENROAD) scripts/check_chains.tcl
 
 check-macros-final: $(PNR_DIR)/6_final.gds
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds

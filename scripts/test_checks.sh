@@ -90,5 +90,27 @@ run_guard guard_unmatched "get_ports hit_vaild matches nothing" "$cases/flow_gua
 run_guard guard_macro "lies outside the core" "$SDC_FUNC" "$guards/floorplan.tcl"
 run_guard guard_supply "supply pins on no net" "$SDC_FUNC" "$guards/pdn.tcl"
 
+# the chain check refuses each faulty copy of the stitched database and its chain list
+chains=$work/chains_bad
+chain_cases=$cases/chains_bad/cases.txt
+rm -rf "$chains"
+mkdir -p "$chains"
+for name in $(awk '!/^#/ && NF && !seen[$1]++ { print $1 }' "$chain_cases"); do
+    if ! CASE=$name BAD_DB=$chains/$name.odb BAD_LIST=$chains/$name.txt \
+        openroad -no_init -exit "$cases/chains_bad/mutate.tcl" > "$chains/${name}_mutate.log" 2>&1; then
+        echo "FAIL chains_$name: could not build the bad input, see $chains/${name}_mutate.log"
+        failed=$((failed + 1))
+        continue
+    fi
+    # the check pads its columns, so log and patterns are compared with single spaces
+    mapfile -t patterns < <(awk -v name="$name" '$1 == name { $1 = ""; sub(/^ /, ""); print }' "$chain_cases")
+    if STITCHED_DB=$chains/$name.odb CHAIN_LIST=$chains/$name.txt expect_failure "chains_$name" "$chains/$name.log" \
+        openroad -no_init -exit scripts/check_chains.tcl; then
+        tr -s ' ' < "$chains/$name.log" > "$chains/$name.lines"
+        expect_lines "chains_$name" "$chains/$name.lines" "${patterns[@]}"
+    fi
+    rm -f "$chains/$name.odb"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

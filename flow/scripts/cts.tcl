@@ -44,6 +44,8 @@ detailed_placement
 
 read_repair_constraints
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+balance_clock clk 0.15 8
 report_stage "cts before repair"
 
 repair_timing -setup_margin 0.1 -hold_margin 0.03 -verbose
