@@ -1,4 +1,4 @@
-# usage: CORNER=slow|typ|fast MODE=func|shift DATABASE=x.odb SPEF=x.spef DELAY=max|min REPORT=x.txt openroad -exit scripts/worst_paths.tcl
+# usage: CORNER=slow|typ|fast MODE=func|shift DATABASE=x.odb SPEF=x.spef|placement DELAY=max|min REPORT=x.txt openroad -exit scripts/worst_paths.tcl
 # with MACRO_DIR, PLATFORM_DIR, SDC_FUNC and SDC_SHIFT as the Makefile exports them
 foreach name {CORNER MODE DATABASE SPEF DELAY REPORT MACRO_DIR PLATFORM_DIR SDC_FUNC SDC_SHIFT} {
     if {![info exists ::env($name)]} {
@@ -60,7 +60,12 @@ foreach lib $macro_libs {
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $::env(SPEF)
+if {$::env(SPEF) eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPEF)
+}
 
 # groups
 set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -31,6 +31,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
+# legalization after hold repair moves cells by up to 65 um in the channel between the SRAM rows, and the
+# reroute then undoes some of the repair, so hold is repaired again on the new routes
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set hold_wns [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+    puts [format "grt: hold WNS %.3f ns after the reroute" $hold_wns]
+    if {$hold_wns >= 0.0} break
+    repair_timing -hold -setup_margin 0.05 -hold_margin 0.03
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
+
 # antennas: diodes with a margin on the ratio, since detailed routes run longer than their guides
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
