@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
-	check-floorplan-final check-macros-final check-chains-final scan-shift four-state views reports signoff FORCE
+	check-floorplan-final check-macros-final check-chains-final scan-shift four-state views check-views check-views-cases reports signoff FORCE
 
 all: place
 
@@ -185,17 +185,25 @@ model:
 ci: bench mutants place check-floorplan check-macros check-chains test-checks early
 
 VIEW_DIR := $(CURDIR)/build/views
+VIEW_WORK := $(CURDIR)/build/views_work
 
+# per corner, the input edges of the block's own drivers, then each mode's timing models; the abstract,
+# netlist and pin-order files come with the slow functional session
 views: $(PNR_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	for corner in slow typ fast; do \
-		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+		for step in edges func shift; do \
+			log=$(VIEW_WORK)/views_$${corner}_$$step.log; \
+			VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$$corner VIEW_STEP=$$step \
+				$(OPENROAD) flow/scripts/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
 	done
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/palila_rdm.gds
 	cp $(PNR_DIR)/6_final_max.spef $(VIEW_DIR)/palila_rdm_slow.spef
 	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/palila_rdm_typ.spef
 	cp $(PNR_DIR)/6_final_min.spef $(VIEW_DIR)/palila_rdm_fast.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) flow/pins/south.txt flow/pins/west.txt $(VIEW_DIR)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	cp $(PNR_DIR)/3_4_stitch_chains.txt $(VIEW_DIR)/palila_rdm_scan_chains.txt
 	ls -l $(VIEW_DIR)
 
 # clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
@@ -221,6 +229,14 @@ reports: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl scripts/worst_paths.tcl
 			> $(REPORT_DIR)/paths_$${corner}_$$delay.log 2>&1 || { tail -5 $(REPORT_DIR)/paths_$${corner}_$$delay.log; exit 1; }; \
 	done
 	grep -h "^clk" $(REPORT_DIR)/clock_*.csv | cut -d, -f1-7
+
+# each view in build/views against the final layout and flat timing, without writing them again
+check-views:
+	scripts/check_views.sh --views $(VIEW_DIR) --out $(CURDIR)/build/views_check --def $(PNR_DIR)/6_final.def
+
+# the view checks refuse an edited copy of each view
+check-views-cases:
+	tests/cases/views/run.sh $(VIEW_DIR) build/tests/views
 
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
