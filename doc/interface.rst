@@ -236,11 +236,18 @@ counted as dropped.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each port's elastic buffer holds 32 words (``EB_DEPTH``). It cannot fill while
-``clk`` runs, because the core takes a word from it at least every second cycle.
-If ``clk`` stops while a port receives words, the port keeps the first 32 words
-that it accepts and delivers them, in order, once ``clk`` runs again. A port must
-not be sent more than 32 words while ``clk`` is stopped.
+Each port's elastic buffer holds 32 entries (``EB_DEPTH``). Every word that the
+port accepts takes one entry, and so does every framing error that it counts. The
+buffer cannot fill while ``clk`` runs, because the core takes an entry from it at
+least every second cycle. If ``clk`` stops while a port receives words, the port
+keeps the first 32 entries and delivers their words, in order, once ``clk`` runs
+again.
+
+A word or framing error counts against these 32 entries when the beat pair that
+completes or ends its word is captured between 100 ns before the last rising edge
+of ``clk`` and 100 ns after the first rising edge once ``clk`` runs again. A port
+must not be sent more than 32 of them in that time. A word completed later is
+accepted as usual.
 
 Hit bus
 -------
@@ -393,7 +400,14 @@ The shadow registers are copied into each port domain by a request and acknowled
 loop that runs continuously while ``cfg_clk`` and ``pN_clk`` run. Each copy
 equals the shadow at most 1 us after a ``cfg_update``, after a ring reset ends, or
 after the port's reset ends, whatever the order and spacing of updates and resets.
-A port-domain copy never takes a value that the shadow did not hold.
+Within that 1 us the moment at which a copy changes is not specified, so a word
+may be taken with the value before or after the change. A port-domain copy never
+takes a value that the shadow did not hold.
+
+When the ring reset and a port's reset are both low for at least 400 ns at the
+same time, the first copy that the port loads after its reset is the shadow as it
+stands after the ring reset (its defaults, or a later update). A value from
+before the ring reset is never loaded then, even if the port's reset ends first.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -437,7 +451,8 @@ functional frequency, and may be applied at any time and in any order.
      - port N's capture, deserializer, lane-map copy and elastic buffer
      - words already in port N's event FIFO, which are still delivered; the counters
    * - ``cfg_rst_n``
-     - the ring, the shadow registers (to their defaults) and the snapshot request
+     - the ring (configuration fields to their defaults, every other bit to 0),
+       the shadow registers (to their defaults) and the snapshot request
      - traffic, which continues; the port copies follow the defaults within 1 us
 
 While a domain is in reset, no interface behind it accepts a transfer:
@@ -448,8 +463,14 @@ While a domain is in reset, no interface behind it accepts a transfer:
 * a port accepts no word while it or the core is in reset, and none until its
   configuration copy has been loaded after its reset. A word whose first beat
   pair is captured at one of the first three rising edges of ``pN_clk`` after
-  ``pN_rst_n`` rises is ignored without counting. Every word that starts 1 us or more after the
-  port's reset, the core reset and the ring reset have all ended is accepted;
+  ``pN_rst_n`` rises is ignored without counting. Every word that starts 1 us or
+  more after the port's reset, the core reset and the ring reset have all ended
+  is accepted;
+* in functional operation, when ``pN_rst_n`` rises while the core and the ring
+  have been out of reset for at least 1 us, and the ring is not reset in the next
+  1 us, the copy is loaded at once. Every word whose first beat pair is captured
+  at the fourth rising edge of ``pN_clk`` after ``pN_rst_n`` rises, or later, is
+  then accepted;
 * while the ring is in reset, ``cfg_shift``, ``cfg_capture`` and ``cfg_update``
   are ignored and ``cfg_out`` is 0.
 
@@ -487,6 +508,10 @@ operation, except that each internal reset follows its pin directly, in assertio
 and in release, and a reset of one domain no longer reaches the registers of
 another. The elastic buffer between two domains must then be reset through both
 pins together. ``scan_out`` is undefined in this mode.
+
+Because the resets are not synchronized in this mode, the ring and the shadow
+registers act on ``cfg_shift``, ``cfg_capture`` and ``cfg_update`` from the first
+rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge of
 its clock while ``scan_en`` and ``test_mode`` are 1. In the shift mode every clock

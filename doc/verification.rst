@@ -25,7 +25,8 @@ Runs
        on every lane, every lane remap with its lane dead and copied to the spare
    * - ``framing``
      - frame strobes in pairs 1 to 3, a link that never completes a word, port
-       enable during a credit stall with words queued
+       enable during a credit stall with words queued, and from a core reset
+       exactly 65,536 framing errors on every port, one more than the counter holds
    * - ``overflow``
      - FIFO overflow on every port at differing pointer positions
    * - ``ring``
@@ -35,8 +36,13 @@ Runs
        across a core reset), resets with a non-default configuration
    * - ``resets``
      - each reset alone in mid-traffic with an access in the first cycle after it,
-       a core reset with credits outstanding, port resets with dead lanes
-       remapped and a port disabled, a phase in test mode
+       each port reset alone with the next word's first pair at the second, third
+       and fourth ``pN_clk`` edge, a core reset with credits outstanding, port
+       resets with dead lanes remapped and a port disabled, the ring and every
+       port reset together with lane maps that the ring reset takes away (ports
+       released 600 ns before the ring), a phase in test mode with a shift and an
+       update on the first two ``cfg_clk`` edges after the ring reset and the core
+       and every port reset together while the ring runs
    * - ``reset_random`` (seeds 1 to 4)
      - every reset at its minimum length of 400 ns, alone and together, at
        random moments of random traffic, with clock periods within 0.5%
@@ -44,15 +50,22 @@ Runs
      - port and core resets swept across consecutive core cycles of a word's
        transfer through the elastic buffer, resets with words in the FIFO, the
        elastic buffer filled to 32 words with ``clk`` stopped at eight pointer
-       positions
+       positions, each followed by a word that ends 100 ns after ``clk`` runs again
    * - ``sweep_ring``
      - resets swept across the ``cfg_clk`` cycles of a configuration transfer and
        a counter snapshot
    * - ``saturate`` (extra bench)
      - every counter of every port driven to 65,535 and held there
 
+In every run a port reset that ends while the core and the ring have been out of
+reset for 1 us must let through every word from the fourth ``pN_clk`` edge on, and
+after a port reset that overlapped a ring reset the bench accepts only settings
+that the shadow held after the ring reset (Palila-RDM interface, sections
+Configuration transfer and Resets).
+
 The extra bench counts for coverage and mutants but is not repeated on netlists,
-because it simulates 7.2 ms.
+because it simulates 7.2 ms. It is also left out at a release. Only the parity
+and overflow counters at their limit rest on it now.
 
 Unit benches in ``tests/unit`` check the event FIFO and prefetch queue (streaming,
 write waits, overflow, the four-cycle read), the merger (credits, round robin,
@@ -64,55 +77,139 @@ models are described in Palila-RDM model checking.
 Mutants
 -------
 
-The mutants check was run on three draws after the survivors of the first draw
-were answered (commit eb1624f, RTL of commit d3f1661).
+The mutants and coverage checks were run on three draws, on the working tree after
+commit 5bcfb4a (RTL unchanged since commit d3f1661):
+
+.. code-block:: sh
+
+   signoff run signoff/palila_rdm.toml --only coverage,mutants -j 3
+   signoff run signoff/palila_rdm.toml --only coverage,mutants -j 3 --seed 2
+   signoff run signoff/palila_rdm.toml --only coverage,mutants -j 3 --seed 3
+
+A release counts the design's own bench alone. The sign-off command does not take
+``--release`` together with ``--only`` ("a release runs every check: drop
+--only"), so the own-bench figures are those that the mutants check prints as
+"by the design's own bench alone". The previous figures are from the bench of
+commit eb1624f.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
+     - All modules, own bench (bar 26 of 30)
+     - All modules, with extra bench
+     - Control logic, own bench (bar 14 of 20)
+     - Control logic, with extra bench
+     - Own bench before (all, control)
    * - seed 1
+     - 29 of 30
      - 30 of 30
      - 20 of 20
+     - 20 of 20
+     - 28 and 20
    * - seed 2
      - 28 of 30
+     - 29 of 30
      - 19 of 20
+     - 19 of 20
+     - 27 and 18
    * - seed 3
      - 29 of 30
-     - 15 of 20
+     - 29 of 30
+     - 18 of 20
+     - 18 of 20
+     - 29 and 15
 
-Line and branch coverage were 100% in each of these runs.
+Line and branch coverage by the own bench alone were 100% in each draw (branches
+99.2% before). The check set aside and redrew mutants 13, 15 and 18 of seed 2 and
+27 of seed 3, each of which changes only a RAM's idle pins or reads that no output
+uses.
 
-The survivors that remain change nothing that the specification lets a test see
-at the ports:
+These mutants survived the previous bench or fell only to the extra bench, and
+the own bench now kills them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
-     - Reason no port-level test reaches it
-   * - elastic buffer full flag stuck at 0 (seed 2 mutant 99, seed 3 mutant 97)
-     - it matters only for a 33rd word sent while ``clk`` is stopped, which the
-       specification forbids
-   * - ring-to-port transfer handshake (seed 2 mutants 3 and 27)
-     - the copy still takes whole, held shadow values within 1 us, and only the
-       handshake's timing changes
-   * - ``rd_space`` loses its reset (seed 3 mutant 22)
-     - the register takes ``out_pop`` = 0 at the first ``clk`` edge of a reset,
-       and every reset lasts 400 ns with the clocks running
-   * - parity stage ready taken from the FIFO (seed 3 mutant 93)
-     - it costs one cycle on a bank conflict, well within the latency L
-   * - shadow reset retimed in test mode (seed 3 mutant 99)
-     - it delays by two edges when the shadow first accepts an update after a
-       reset in test mode, which the specification leaves undefined
-   * - configuration-loaded flag stuck at 1 (seed 3 mutant 101)
-     - it changes only the acceptance window after a port reset, which the
-       specification leaves open
-   * - deserializer position reset to 2 (seed 3 mutant 103)
-     - the resulting word or error falls inside the three-edge window after a
-       port reset in which words are ignored
+   * - Mutant
+     - Killing run
+     - What fails
+   * - configuration-loaded flag of port 0 stuck at 1 (seed 3, 101)
+     - ``resets``
+     - after the ring and port resets together, port 0 takes words with its old
+       lane map 2 before the ring has run again, and they differ from the words
+       sent
+   * - deserializer position reset to 2 (seed 3, 103)
+     - ``resets``
+     - in test mode, with the ring running, the core and port 1 reset together
+       and the deserializer counts idle pairs as a word, which is delivered
+       although it was never sent
+   * - shadow reset retimed in test mode (seed 3, 99)
+     - ``resets``
+     - the update on the second ``cfg_clk`` edge after the ring reset is lost, so
+       port 3 keeps lane map 7 and the readback shows the defaults
+   * - acknowledge stuck at 1 in the copy load of port 1 (seed 2, 3)
+     - ``reset_random`` (all seeds), ``resets``, ``ring``, ``sweep_link``,
+       ``sweep_ring``
+     - after a port reset the copy is loaded only after a further round of the
+       loop, and words from the fourth ``pN_clk`` edge are lost
+   * - framing counter bit 9 of port 2 stuck at 0 (seed 2, 109)
+     - ``framing``
+     - the counter reads 0 after 65,536 framing errors
+   * - framing counter limit of port 2 (seed 1, 21)
+     - ``framing``
+     - the counter reads 65,531 after 65,536 framing errors
+
+The remaining survivors, and the two mutants that only the extra bench kills:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - parity counter limit of port 2 (seed 1, 5), killed by ``saturate``
+     - A lane counter passes its limit after 32,768 words with two errors each,
+       2.6 ms of link time. A framing run with that phase took 18.7 s on the RTL
+       against 4.8 s without it, and every run is repeated on both netlists from
+       four starts, so the phase stays in the extra bench.
+   * - overflow counter limit of port 0 (seed 2, 22), killed by ``saturate``
+     - It shows only after 65,533 dropped words on one port, 5.3 ms of link
+       time, which is the extra bench's main phase.
+   * - request of the port 0 transfer loop set to 1 instead of held (seed 2, 27)
+     - The request then drops for one ``cfg_clk`` cycle at a time and the loop
+       runs without waiting for the acknowledgement. The copy still loads only
+       the hold register, which loads only the shadow, and a 50 ns low is seen
+       by the 20 ns port clock, so each copy follows an update well within 1 us.
+       While the port is in reset the request stays at 1, as in the design, so
+       the copy is loaded on the same edge after the reset. Only the moment of a
+       change within the 1 us moves, which the interface document leaves open
+       (section Configuration transfer). The hold register can now change while
+       a port loads it, a hazard in silicon that a zero-delay simulation cannot
+       show.
+   * - elastic buffer full flag stuck at 0 (seed 2, 99 and seed 3, 97)
+     - The flag matters only for a write while the writer counts 32 entries. With
+       ``clk`` running the core frees an entry at least every second cycle, and
+       the writer sees it two ``pN_clk`` edges later. With ``clk`` stopped, the
+       interface document (section Elastic buffer) allows at most 32 words and
+       framing errors from 100 ns before the stop until 100 ns after the restart.
+       The write-side assertion of the elastic buffer fails on any write against
+       a full buffer. Tried on this tree, a 33rd word ending 20 to 40 ns after
+       the restart was still taken, and one ending within 20 ns of it failed the
+       assertion.
+   * - ``rd_space`` of the port 0 prefetch queue never reset (seed 3, 22)
+     - The register takes ``out_pop`` at every ``clk`` edge, and ``out_pop`` is 0
+       throughout a core reset because the queue's ``out_valid`` is cleared by it.
+       Every reset lasts at least 400 ns with the clocks running (section
+       Resets), so the register is 0 when the reset ends, as with its reset.
+   * - parity stage of port 2 ready only when the FIFO is (seed 3, 93)
+     - The stage then waits in a FIFO write wait even with its output register
+       empty. A write wait lasts one cycle after a bank conflict. When entries
+       queue in the elastic buffer the output register is full in such a cycle
+       and the design waits as well, so the delay is one ``clk`` cycle for a word
+       that arrives alone and never adds up. The interface document bounds the
+       port latency by L (400 ns) and leaves the order between sources free
+       within the round robin (section Output bus and credits), so one 8.5 ns
+       cycle cannot be told apart at the ports.
 
 Known limits
 ------------
@@ -121,4 +218,6 @@ Known limits
   checks every chain.
 * The round-robin order between sources is not checked word by word, since the
   bench cannot see which sources have a word ready.
-* Counter saturation is checked only by the extra bench, not on netlists.
+* Parity and overflow counters at their limit are checked only by the extra
+  bench, not on netlists. The framing run takes every framing counter past its
+  limit.
