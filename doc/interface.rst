@@ -511,7 +511,10 @@ pins together. ``scan_out`` is undefined in this mode.
 
 Because the resets are not synchronized in this mode, the ring and the shadow
 registers act on ``cfg_shift``, ``cfg_capture`` and ``cfg_update`` from the first
-rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises.
+rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises. For the same reason the
+three ignored edges after ``pN_rst_n`` rises (section Resets) do not hold in this
+mode: a word whose first beat pair is captured at one of those edges may be
+accepted or ignored, so the link should stay idle around a port's reset release.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and shifts on the rising edge of
 its clock while ``scan_en`` and ``test_mode`` are 1. In the shift mode every clock

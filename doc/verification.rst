@@ -219,5 +219,7 @@ Known limits
 * The round-robin order between sources is not checked word by word, since the
   bench cannot see which sources have a word ready.
 * Parity and overflow counters at their limit are checked only by the extra
-  bench, not on netlists. The framing run takes every framing counter past its
+  bench, not on netlists.
+* In test mode the bench keeps the links idle around a port's reset release,
+  since the interface leaves words in the first three edges undefined there. The framing run takes every framing counter past its
   limit.
