@@ -238,6 +238,9 @@ check-views:
 check-views-cases:
 	tests/cases/views/run.sh $(VIEW_DIR) build/tests/views
 
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final test-checks scan-shift four-state
@@ -260,7 +263,7 @@ check-macros-final: $(PNR_DIR)/6_final.gds
 
 signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 	status=0; \
-	signoff run signoff/palila_rdm.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/palila_rdm.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
