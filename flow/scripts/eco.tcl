@@ -12,7 +12,10 @@ lassign [electrical_violations] slew capacitance fanout
 puts "eco before: $slew slew, $capacitance capacitance, $fanout fanout violations"
 set electrical [expr {$slew + $capacitance + $fanout}]
 
-if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $electrical == 0} {
+# sign-off's own extraction read hold at fast 5 ps below this stage's, so hold is repaired up to the same
+# margin that repair_timing keeps below
+set margin 0.02
+if {$setup_wns >= $margin && $hold_wns >= $margin && $electrical == 0} {
     puts "eco: nothing to fix, routed database passed on unchanged"
     write_db $::env(PNR_DIR)/6_2_eco.odb
     return
@@ -42,7 +45,7 @@ global_route -start_incremental
 if {$electrical} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup_margin 0.02 -hold_margin 0.02 -verbose
+repair_timing -setup_margin $margin -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose
 
