@@ -18,7 +18,7 @@ set margin 0.02
 if {$setup_wns >= $margin && $hold_wns >= $margin && $electrical == 0} {
     puts "eco: nothing to fix, routed database passed on unchanged"
     write_db $::env(PNR_DIR)/6_2_eco.odb
-    return
+    exit
 }
 
 # placement and pins of every net before the edits, to find the nets whose wires must go
