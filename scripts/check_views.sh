@@ -44,7 +44,7 @@ wanted() {
 
 # every view that make views writes
 if wanted files; then
-    expected="palila_rdm.gds palila_rdm.lef palila_rdm.v palila_rdm_func.sdc palila_rdm_shift.sdc"
+    expected="palila_rdm.gds palila_rdm.lef palila_rdm.v palila_rdm_func.sdc palila_rdm_shift.sdc palila_rdm_scan_chains.txt"
     for corner in slow typ fast; do
         expected+=" palila_rdm_$corner.spef palila_rdm_$corner.lib palila_rdm_${corner}_min.lib"
         expected+=" palila_rdm_${corner}_shift.lib palila_rdm_${corner}_shift_min.lib"
