@@ -1,67 +1,215 @@
 Palila-RDM integration notes
 ============================
 
-Palila-RDM is delivered as a hard block for the chip top. This document lists
-what the chip team needs to place, power, clock and time it. Port behaviour is
-in the interface document (Palila-RDM interface), and the floorplan and budgets
-are derived in the plan (Palila-RDM plan).
+Palila-RDM is delivered as a hard block for the chip top. This document gives
+what the chip team needs to place, power, clock and time it. Port behaviour is in
+the interface document (Palila-RDM interface), and the floorplan and budgets are
+derived in the plan (Palila-RDM plan). Every figure below was measured on the
+layout of the release build named in the release note (Palila-RDM release 1.0),
+run @@RUN@@, and figures that involve the SRAMs rest on the kit's Liberty views of
+RM_IHPSG13_1P_512x32_c2_bm_bist.
 
 Views
 -----
+
+``make views`` writes the views into ``build/views``, and ``make check-views``
+checks each of them against the final layout and flat timing.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Use
    * - GDS
+     - ``palila_rdm.gds``
      - layout of the block, with the kit's cells and SRAMs as references
    * - LEF abstract
-     - placement and routing at the chip top
-   * - Liberty, one file per corner (slow, typical, fast)
-     - timing model of the block for the chip top, each written in a session of its own
+     - ``palila_rdm.lef``
+     - placement and routing at the chip top; every routing layer from Metal1 to
+       TopMetal1 is blocked over the whole outline
+   * - timing models, functional mode
+     - ``palila_rdm_<corner>.lib`` and ``palila_rdm_<corner>_min.lib``
+     - the chip's setup (``-max``) and hold (``-min``) analysis at slow, typ and fast
+   * - timing models, shift mode
+     - ``palila_rdm_<corner>_shift.lib`` and ``palila_rdm_<corner>_shift_min.lib``
+     - the chip's scan shift timing
    * - Verilog netlist
-     - gate-level simulation and equivalence at the chip top
-   * - SPEF, per corner
-     - flat timing of the chip with the block's parasitics
-   * - SDC, ``func`` and ``shift``
-     - the block's own constraints, which the chip constraints must match
-   * - pin-order files
-     - the order of the south and west pins, which the pad ring, the hit processor and the serializer follow
+     - ``palila_rdm.v``
+     - gate-level simulation and flat timing
+   * - SPEF
+     - ``palila_rdm_<corner>.spef``
+     - flat timing of the chip with the block's parasitics (maximum RC at slow,
+       typical at typ, minimum at fast)
+   * - constraints
+     - ``palila_rdm_func.sdc``, ``palila_rdm_shift.sdc``
+     - the block's own constraints, which the chip constraints must match at the
+       ports
+   * - pin orders
+     - ``palila_rdm_pins_links.txt``, ``palila_rdm_pins_hit_bus.txt``,
+       ``palila_rdm_pins_output_bus.txt``, ``palila_rdm_pins_south.txt``,
+       ``palila_rdm_pins_west.txt``
+     - the order that the pad ring (port links), the hit processor (hit bus) and
+       the serializer (output bus) follow, and the full order of each edge
+   * - scan chain order
+     - ``palila_rdm_scan_chains.txt``
+     - each chain's flops from ``scan_in[n]`` to ``scan_out[n]``, for the pattern
+       generator
 
 Floorplan and pins
 ------------------
 
-The block is a 1.6:1 rectangle with its long side south. All port links, the hit
-bus, ``clk``, ``rst_n`` and the output bus leave on the south edge, from west to
-east port 0, port 1, hit bus, core clock and reset, output bus, port 2 and port 3.
-The configuration ring and the test ports leave on the west edge. No pin is on the
-north or east edge. The pin-order files are the only source of the exact order.
+The block is 2,123.04 x 1,326.78 um with its long side south. All port links, the
+hit bus, ``clk``, ``rst_n`` and the output bus leave on the south edge, from west
+to east port 0, port 1, hit bus, core clock and reset, output bus, port 2 and
+port 3. The configuration ring and the test ports leave on the west edge. No pin
+is on the north or east edge. Signal pins are on Metal2 on the south edge and on
+Metal3 on the west edge, as each pin-order file states in its first line.
+
+Using the timing models
+-----------------------
+
+The models carry the block's own on-chip variation (5%, the constraints'
+derates), so the chip must set the cell-delay derate of the block instance to
+1.0. They were written with the input edges that the block's constraints assume
+(an sg13g2_buf_4 driving each input), one corner per session, and without the
+driving cell counted into the arcs. Each clock pin is a lumped capacitance in the
+model, while flat timing sees its RC network, so at slow the clock reaches the
+block's registers up to @@LUMP@@ ps later in flat timing than the model says. Keep
+that margin on input setup and output hold, or time those boundaries flat with
+the netlist and SPEF.
+
+``make check-views`` compares every arc of every model with flat timing of the
+netlist and SPEF under the same constraints, at each corner and in both modes. The
+tolerance is 40 ps, which covers the lumped clock pin load above; the largest
+differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, max
+     - Clock to output, min
+     - Clock pin capacitance
+@@MODELTABLE@@
+
+Scan shift is timed with the shift-mode models under the block's shift
+constraints, or flat with the netlist and SPEF. Resets are bounded inside the
+block by ``set_max_delay`` from each reset pin; through a model that bound is
+optimistic by the clock's insertion delay, so reset release is signed off inside
+the block and the chip need only deliver each reset within the same cycle budget.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. The insertion delays below run from
+the clock pin to the sinks, without derates, one corner per session
+(``make reports``).
+
+.. list-table:: ``clk`` insertion delay (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Flops: min / mean / max
+     - SRAM clock pins: min / mean / max
+     - Spread over all sinks
+@@CLKTABLE@@
+
+``clk`` comes from the chip clock tree and must be balanced against the
+serializer and the hit processor. The hit bus and the output bus are timed
+against the mean arrival of ``clk`` at the block's registers, which is the mean
+above. The earliest and latest sinks at slow are @@EARLY@@ and @@LATE@@.
+
+.. list-table:: Port clock insertion delay at slow and fast (ns, mean at the flops)
+   :header-rows: 1
+
+   * - Clock
+     - Slow: min / mean / max
+     - Fast: min / mean / max
+@@PORTTABLE@@
+
+The four port clocks are forwarded by the neighbour chips with their data. The
+lane budgets hold against the forwarded clock's edge at the block's pin, so the
+pad ring must deliver clock and lanes of a port with matched delays. At the pins
+each lane must change between 1.0 and 4.5 ns after the launching edge (the
+neighbours' contract), and the block leaves the following margin on that window:
+
+.. list-table:: Port links at the pins (ns after the launching edge)
+   :header-rows: 1
+
+   * - Port
+     - Latest change that setup accepts, slow / fast
+     - Earliest change that hold accepts, slow / fast
+@@LINKTABLE@@
+
+Boundary timing
+---------------
+
+The budgets of the constraints leave the chip side the time in the table. The
+figures are from flat timing of the block's netlist and SPEF, against the mean
+``clk`` arrival at the registers (hit bus, output bus, ``out_credit``) or the
+mean ``cfg_clk`` arrival (ring). "Max" is the largest external delay that setup
+accepts and "min" the smallest that hold accepts.
+
+.. list-table:: External delay accepted at the pins (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Budget, max / min
+     - Slow, max / min
+     - Fast, max / min
+@@BOUNDARYTABLE@@
 
 Supplies
 --------
 
-The supplies are VDD and VSS, joined at the block's TopMetal1 straps, which are
-its supply pins. The block draws no shape on TopMetal2, which belongs to the chip,
-so the chip's TopMetal2 grid may run over the whole block and join the straps with
-vias. The kit's TopMetal2 spacing rule (TM2.bR) then concerns only the chip's own
-TopMetal2 lines. The static IR drop inside the block is limited to 3% of the
-supply on each rail, fed at the TopMetal1 straps. The chip's own drop down to the
-straps comes on top of that.
+The supplies are VDD and VSS. The block's supply pins are its TopMetal1 straps,
+2.2 um wide at a pitch of 75.6 um, and a 5 um TopMetal1 ring, @@PINS@@. The
+block draws no shape on TopMetal2, which belongs to the chip, so the chip's
+TopMetal2 grid may run over the whole block and join the straps with vias. The
+chip's own TopMetal2 lines must keep the kit's rule TM2.bR: 5 um between two
+lines where one is wider than 5 um and they run side by side for more than 50 um,
+in straps and rings too.
 
-Clocks and resets
------------------
+The static IR drop inside the block, fed at the TopMetal1 straps with ideal
+supplies, is @@IR@@ of the 1.2 V supply on the workload of the testbench
+(@@POWER@@ mW at typical). The limit of 3% covers the block and the chip together,
+since their drops add, so the chip's grid down to the block's straps may drop at
+most @@CHIPSHARE@@.
 
-``clk`` comes from the chip clock tree and must be balanced against the
-serializer and the hit processor, whose buses are timed against the mean arrival
-of ``clk`` at the block's registers. The four port clocks are forwarded by the
-neighbour chips with their data and must reach the pins with their lanes, because
-the lane budgets are held against the clock's edge at the pin. ``cfg_clk`` is the
-configuration ring's clock. All clocks are asynchronous to each other.
+Resets
+------
 
-Each domain has its own active-low reset, which must stay low for at least
-400 ns with every clock running. After scan shift every reset must be asserted
-together.
+Each domain has its own active-low reset (``rst_n``, ``p0_rst_n`` to
+``p3_rst_n``, ``cfg_rst_n``). Each must stay low for at least 400 ns with every
+clock running at its functional frequency, and resets may come in any order.
+After scan shift every reset must be asserted together, with ``test_mode`` and
+``scan_en`` back at 0, since shifted state can hold any value.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``p0_clk`` to ``p3_clk``
+     - 1,431 each, the seven falling-edge capture flops first
+   * - 4 to 6
+     - ``clk``
+     - 1,022 each
+   * - 7
+     - ``cfg_clk``
+     - 454
+
+The chains shift at 25 MHz on every clock, with ``test_mode`` and ``scan_en`` at
+1. ``palila_rdm_scan_chains.txt`` lists each chain's flops in shift order. In
+functional operation ``test_mode`` and ``scan_en`` are 0.
 
 Serializer
 ----------
@@ -70,11 +218,3 @@ The serializer is in the ``clk`` domain and is reset by ``rst_n``. It must retur
 the credit of each word it receives no later than 6 cycles after the word was on
 ``out_valid``, and holds up to 8 words. At that contract the block delivers one
 word per cycle.
-
-Scan
-----
-
-Eight chains, ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 3 in the port
-domains, 4 to 6 in the core domain and 7 in the ring domain. They shift at
-25 MHz with ``test_mode`` and ``scan_en`` at 1. The chain lengths are given with
-the final netlist. In functional operation ``test_mode`` and ``scan_en`` are 0.

@@ -12,9 +12,9 @@ lassign [electrical_violations] slew capacitance fanout
 puts "eco before: $slew slew, $capacitance capacitance, $fanout fanout violations"
 set electrical [expr {$slew + $capacitance + $fanout}]
 
-# sign-off's own extraction read hold at fast 5 ps below this stage's, so hold is repaired up to the same
-# margin that repair_timing keeps below
-set margin 0.02
+# sign-off's extraction read hold at fast 5 ps below this stage's, and the reroute of an ECO moves slack by a
+# few ps more, so setup and hold are held to a margin
+set margin 0.05
 if {$setup_wns >= $margin && $hold_wns >= $margin && $electrical == 0} {
     puts "eco: nothing to fix, routed database passed on unchanged"
     write_db $::env(PNR_DIR)/6_2_eco.odb
@@ -45,7 +45,33 @@ global_route -start_incremental
 if {$electrical} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup_margin $margin -hold_margin $margin -verbose
+# Hold: a delay cell in front of each endpoint that misses the margin at either corner. repair_timing was tried
+# here and mended some endpoints only in its own view: it buffered another load of the launching flop, and the
+# driver's old parasitics then made the flop look slower until the net was routed and extracted again.
+set endpoints [dict create]
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+        dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+}
+set delayed 0
+dict for {name slack} $endpoints {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "eco: hold endpoint $name is not a pin"
+    }
+    set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
+    if {$setup < 1.0} {
+        error [format "eco: %s misses hold by %.3f ns with only %.3f ns of setup" $name $slack $setup]
+    }
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_hold
+    incr delayed
+}
+puts "eco: $delayed delay cells at hold endpoints below $margin ns"
+if {$setup_wns < $margin} {
+    repair_timing -setup -setup_margin $margin -verbose
+}
 detailed_placement
 check_placement -verbose
 
