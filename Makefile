@@ -209,22 +209,23 @@ views: $(PNR_DIR)/6_final.gds
 # clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
 # on the final database and the extraction of its corner
 REPORT_DIR := $(CURDIR)/build/reports
-CORNER_SPEF_slow := $(PNR_DIR)/6_final_max.spef
-CORNER_SPEF_typ := $(PNR_DIR)/6_final.spef
-CORNER_SPEF_fast := $(PNR_DIR)/6_final_min.spef
+CORNER_SPEF := case $$corner in slow) spef=$(PNR_DIR)/6_final_max.spef ;; typ) spef=$(PNR_DIR)/6_final.spef ;; \
+	fast) spef=$(PNR_DIR)/6_final_min.spef ;; esac
 
 reports: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl scripts/worst_paths.tcl
 	mkdir -p $(REPORT_DIR)
 	for corner in slow typ fast; do \
+		$(CORNER_SPEF); \
 		for mode in func shift; do \
-			CORNER=$$corner MODE=$$mode DATABASE=$(PNR_DIR)/6_final.odb SPEF=$(CORNER_SPEF_$$corner) \
+			CORNER=$$corner MODE=$$mode DATABASE=$(PNR_DIR)/6_final.odb SPEF=$$spef \
 				REPORT=$(REPORT_DIR)/clock_$${corner}_$$mode.csv $(OPENROAD) scripts/clock_report.tcl \
 				> $(REPORT_DIR)/clock_$${corner}_$$mode.log 2>&1 || { tail -5 $(REPORT_DIR)/clock_$${corner}_$$mode.log; exit 1; }; \
 		done; \
 	done
 	for check in slow:max fast:min; do \
 		corner=$${check%:*}; delay=$${check#*:}; \
-		CORNER=$$corner MODE=func DELAY=$$delay DATABASE=$(PNR_DIR)/6_final.odb SPEF=$(CORNER_SPEF_$$corner) \
+		$(CORNER_SPEF); \
+		CORNER=$$corner MODE=func DELAY=$$delay DATABASE=$(PNR_DIR)/6_final.odb SPEF=$$spef \
 			REPORT=$(REPORT_DIR)/paths_$${corner}_$$delay.txt $(OPENROAD) scripts/worst_paths.tcl \
 			> $(REPORT_DIR)/paths_$${corner}_$$delay.log 2>&1 || { tail -5 $(REPORT_DIR)/paths_$${corner}_$$delay.log; exit 1; }; \
 	done
