@@ -2,16 +2,16 @@ name,figure,value
 palila_rdm,bench_lost_words,0
 palila_rdm,bench_merge_bubbles,0
 palila_rdm,bench_sustained_mwps,100
-palila_rdm,cell_area_um2,919585
+palila_rdm,cell_area_um2,924277
 palila_rdm,core_area_um2,2.66884e+06
 palila_rdm,die_area_um2,2.81681e+06
-palila_rdm,excepted_endpoints,5802
+palila_rdm,excepted_endpoints,5804
 palila_rdm,exceptions,10
-palila_rdm,hold_slack_ns,0.019733
+palila_rdm,hold_slack_ns,0.044243
 palila_rdm,max_delays_ns,8.5
 palila_rdm,period_ns,8.5
-palila_rdm,power_mw,25.8888
-palila_rdm,setup_slack_ns,0.538315
+palila_rdm,power_mw,26.4282
+palila_rdm,setup_slack_ns,0.675112
 palila_rdm,synth_cells,23566
-palila_rdm,timed_endpoints,40820
-palila_rdm,wire_length_um,2.76785e+06
+palila_rdm,timed_endpoints,40821
+palila_rdm,wire_length_um,2.77284e+06
