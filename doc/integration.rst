@@ -6,7 +6,7 @@ what the chip team needs to place, power, clock and time it. Port behaviour is i
 the interface document (Palila-RDM interface), and the floorplan and budgets are
 derived in the plan (Palila-RDM plan). Every figure below was measured on the
 layout of the release build named in the release note (Palila-RDM release 1.0),
-run @@RUN@@, and figures that involve the SRAMs rest on the kit's Liberty views of
+run 012, and figures that involve the SRAMs rest on the kit's Liberty views of
 RM_IHPSG13_1P_512x32_c2_bm_bist.
 
 Views
@@ -75,7 +75,7 @@ derates), so the chip must set the cell-delay derate of the block instance to
 (an sg13g2_buf_4 driving each input), one corner per session, and without the
 driving cell counted into the arcs. Each clock pin is a lumped capacitance in the
 model, while flat timing sees its RC network, so at slow the clock reaches the
-block's registers up to @@LUMP@@ ps later in flat timing than the model says. Keep
+block's registers up to 39 ps later in flat timing than the model says. Keep
 that margin on input setup and output hold, or time those boundaries flat with
 the netlist and SPEF.
 
@@ -93,7 +93,24 @@ differences were:
      - Clock to output, max
      - Clock to output, min
      - Clock pin capacitance
-@@MODELTABLE@@
+   * - slow
+     - 36.7 ps optimistic
+     - 39.0 ps pessimistic
+     - 26.5 ps pessimistic
+     - 27.0 ps optimistic
+     - 0.0 fF
+   * - typ
+     - 30.1 ps optimistic
+     - 32.3 ps pessimistic
+     - 24.2 ps pessimistic
+     - 23.7 ps optimistic
+     - 0.1 fF
+   * - fast
+     - 26.4 ps optimistic
+     - 28.5 ps pessimistic
+     - 21.0 ps pessimistic
+     - 20.1 ps optimistic
+     - 0.0 fF
 
 Scan shift is timed with the shift-mode models under the block's shift
 constraints, or flat with the netlist and SPEF. Resets are bounded inside the
@@ -105,8 +122,9 @@ Clocks
 ------
 
 All clocks are asynchronous to each other. The insertion delays below run from
-the clock pin to the sinks, without derates, one corner per session
-(``make reports``).
+the clock edge at the input of the driver that the constraints assume at every
+port (an sg13g2_buf_4, about 0.08 ns at slow) to the sinks, without derates, one
+corner per session (``make reports``).
 
 .. list-table:: ``clk`` insertion delay (ns)
    :header-rows: 1
@@ -115,20 +133,45 @@ the clock pin to the sinks, without derates, one corner per session
      - Flops: min / mean / max
      - SRAM clock pins: min / mean / max
      - Spread over all sinks
-@@CLKTABLE@@
+   * - slow
+     - 2.473 / 2.619 / 2.750
+     - 2.493 / 2.642 / 2.722
+     - 0.277
+   * - typ
+     - 1.545 / 1.640 / 1.712
+     - 1.582 / 1.661 / 1.709
+     - 0.168
+   * - fast
+     - 1.030 / 1.101 / 1.147
+     - 1.084 / 1.128 / 1.163
+     - 0.133
 
 ``clk`` comes from the chip clock tree and must be balanced against the
 serializer and the hit processor. The hit bus and the output bus are timed
 against the mean arrival of ``clk`` at the block's registers, which is the mean
-above. The earliest and latest sinks at slow are @@EARLY@@ and @@LATE@@.
+above. The earliest and latest sinks at slow are ``u_config_ring.snapshot[347]`` and ``g_port[0].u_port.u_event_fifo.read_in_register[0]``.
 
-.. list-table:: Port clock insertion delay at slow and fast (ns, mean at the flops)
+.. list-table:: Port and ring clock insertion delay at slow and fast (ns, at the flops)
    :header-rows: 1
 
    * - Clock
      - Slow: min / mean / max
      - Fast: min / mean / max
-@@PORTTABLE@@
+   * - ``p0_clk``
+     - 1.251 / 1.316 / 1.396
+     - 0.525 / 0.551 / 0.594
+   * - ``p1_clk``
+     - 1.395 / 1.502 / 1.615
+     - 0.584 / 0.625 / 0.667
+   * - ``p2_clk``
+     - 1.380 / 1.484 / 1.558
+     - 0.581 / 0.616 / 0.642
+   * - ``p3_clk``
+     - 1.266 / 1.319 / 1.398
+     - 0.532 / 0.552 / 0.597
+   * - ``cfg_clk``
+     - 1.589 / 1.766 / 1.858
+     - 0.678 / 0.752 / 0.792
 
 The four port clocks are forwarded by the neighbour chips with their data. The
 lane budgets hold against the forwarded clock's edge at the block's pin, so the
@@ -142,7 +185,18 @@ neighbours' contract), and the block leaves the following margin on that window:
    * - Port
      - Latest change that setup accepts, slow / fast
      - Earliest change that hold accepts, slow / fast
-@@LINKTABLE@@
+   * - 0
+     - 10.114 / 9.953
+     - 0.928 / 0.467
+   * - 1
+     - 9.308 / 9.694
+     - 0.852 / 0.444
+   * - 2
+     - 9.873 / 9.892
+     - 0.921 / 0.462
+   * - 3
+     - 9.399 / 9.686
+     - 0.906 / 0.458
 
 Boundary timing
 ---------------
@@ -160,24 +214,47 @@ accepts and "min" the smallest that hold accepts.
      - Budget, max / min
      - Slow, max / min
      - Fast, max / min
-@@BOUNDARYTABLE@@
+   * - hit bus inputs
+     - 3.4 / 0
+     - 5.938 / -0.605
+     - 7.420 / -0.177
+   * - ``hit_ready``
+     - 3.4 / 0
+     - 6.996 / -0.993
+     - 7.790 / -0.334
+   * - output bus
+     - 3.8 / 0
+     - 6.235 / -0.876
+     - 7.543 / -0.292
+   * - ``out_credit``
+     - 3.8 / 0
+     - 5.946 / -0.722
+     - 7.365 / -0.227
+   * - ring inputs
+     - 20 / 0
+     - 44.034 / -0.993
+     - 47.680 / -0.340
+   * - ``cfg_out``
+     - 20 / 0
+     - 48.452 / -1.035
+     - 49.280 / -0.343
 
 Supplies
 --------
 
-The supplies are VDD and VSS. The block's supply pins are its TopMetal1 straps,
-2.2 um wide at a pitch of 75.6 um, and a 5 um TopMetal1 ring, @@PINS@@. The
-block draws no shape on TopMetal2, which belongs to the chip, so the chip's
+The supplies are VDD and VSS. The block's supply pins are its vertical TopMetal1
+straps, 2.2 um wide, with the straps of each net at a pitch of 75.6 um, and its
+5 um TopMetal1 ring: 29 pin shapes for VDD and 30 for VSS. The block draws no shape on TopMetal2, which belongs to the chip, so the chip's
 TopMetal2 grid may run over the whole block and join the straps with vias. The
 chip's own TopMetal2 lines must keep the kit's rule TM2.bR: 5 um between two
 lines where one is wider than 5 um and they run side by side for more than 50 um,
 in straps and rings too.
 
 The static IR drop inside the block, fed at the TopMetal1 straps with ideal
-supplies, is @@IR@@ of the 1.2 V supply on the workload of the testbench
-(@@POWER@@ mW at typical). The limit of 3% covers the block and the chip together,
+supplies, is 0.10% (1.16 mV) of the 1.2 V supply on the workload of the testbench
+(26.4 mW at typical). The limit of 3% covers the block and the chip together,
 since their drops add, so the chip's grid down to the block's straps may drop at
-most @@CHIPSHARE@@.
+most 2.9% (34.8 mV).
 
 Resets
 ------

@@ -130,12 +130,13 @@ A read reaches the prefetch queue in four core cycles:
      - bank mux selects between the two data registers, word written into the queue
 
 The budget of cycle 3 is the tight one. At the slow corner the macro's
-clock-to-output is 6.45 ns. With 0.25 ns of uncertainty, the 5% derate on the
+clock-to-output is 6.45 ns in the kit's Liberty view. With 0.25 ns of uncertainty, the 5% derate on the
 macro (0.32 ns) and the scan flop's setup of about 0.4 ns, 1.08 ns of the 8.5 ns
 period remain for the wire from the pins to the data register and for clock skew.
 The data register is therefore placed at the macro pins, and the bank mux follows
-it. The macro's address and data-in hold time at the slow corner is about 0.9 ns,
-which the flow pads with delay cells.
+it. The macro's address and data-in hold time in the kit's view is about 0.9 ns at
+the slow corner (0.33 ns at fast), which the flow pads with delay cells. In the
+release build (run 012) this read path is the worst of the design at +0.675 ns.
 
 The queue holds six entries: four for reads in flight and two more because its
 space signal is registered. One port can therefore stream one word per cycle.
@@ -170,6 +171,18 @@ Clocks and modes
 All clocks are mutually asynchronous and there are no generated clocks. The DDR
 capture uses the falling edge of ``pN_clk`` through an inverter on the clock path,
 since the kit has only rising-edge flops.
+
+Each clock gets its own tree from OpenROAD's builder, with leaves of at most 8
+sinks (the kit's fanout limit) and sg13g2_buf_4 and sg13g2_buf_8 buffers. The
+builder balances the 45 gated branches of ``clk`` only coarsely and hangs single
+sinks above the leaves, which left 0.72 ns between the earliest and latest ``clk``
+flop at slow (run 010). The tree stage therefore delays, at slow, every branch and every
+group of sinks that is early on the latest sink by 0.15 ns or more with one
+buffer at its root, pass after pass, which brings the spread to about 0.17 ns at
+the tree stage and 0.28 ns after routing (runs 011 and 012). The SRAMs keep their own branch, padded by the builder, and count
+towards the latest sink, since delaying the flops towards the SRAMs' clock eases
+the SRAM read path. The figures of the release build are in the integration
+notes.
 
 Every crossing is a two-flop synchronizer on a Gray-coded pointer, a toggle
 request or acknowledgement, or a level reset, or it is data held stable by such a
@@ -310,7 +323,7 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at ``EB_DEPTH`` = 32, with 22,178 logic cells in the
-synthesized netlist (commit d3f1661). The netlist entering the floorplan, with
+synthesized netlist (commit d3f1661, run 002). The netlist entering the floorplan, with
 all 9,244 flops replaced by scan flops, has 775,527 um2 of standard cells, and
 the macros 637,759 um2. At 53% the core must hold 2,666,800 um2, which with the
 20 um ring margin on each side gives:

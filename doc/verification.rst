@@ -78,7 +78,8 @@ Mutants
 -------
 
 The mutants and coverage checks were run on three draws, on the working tree after
-commit 5bcfb4a (RTL unchanged since commit d3f1661):
+commit 5bcfb4a, whose bench and RTL are those of the release commit e457658 (RTL
+unchanged since commit d3f1661):
 
 .. code-block:: sh
 
@@ -210,6 +211,53 @@ The remaining survivors, and the two mutants that only the extra bench kills:
        port latency by L (400 ns) and leaves the order between sources free
        within the round robin (section Output bus and credits), so one 8.5 ns
        cycle cannot be told apart at the ports.
+
+Project checks
+--------------
+
+Beyond the sign-off command, the project checks what the requirements add. Each
+check was seen to fail on the bad inputs kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it holds
+     - Bad inputs
+   * - floorplan, pins and TopMetal2
+     - ``make check-floorplan`` (placed), ``check-floorplan-final``
+     - utilization, keep-outs, pin sides and order, macro orientation and
+       layers, no shape on TopMetal2
+     - ``tests/cases/floorplan_bad``
+   * - no 512x64 macro
+     - ``make check-macros``, ``check-macros-final``
+     - no 512x64 name in netlist, DEF and GDS, and an instance of it fails to link
+     - ``tests/cases/macro_512x64``
+   * - scan chains
+     - ``make check-chains`` (stitched placement, in CI), ``check-chains-final``
+     - eight chains walked from ``scan_out`` back to ``scan_in`` through the
+       scan-data pins, each within one clock domain, the falling-edge capture
+       flops at the head of each port chain, the lengths of the plan, every scan
+       flop on exactly one chain, the chain list equal to the walk
+     - ``tests/cases/chains_bad`` (16 faulty copies of the stitched database)
+   * - scan shift
+     - ``make scan-shift``
+     - a pattern shifted through every chain of the final netlist
+     - ``tests/cases/scan_shift``
+   * - four-state reset
+     - ``make four-state``
+     - RTL and synthesized netlist from all-X state through each reset
+     - ``tests/cases/four_state``
+   * - hand-off views
+     - ``make check-views``
+     - each timing model against flat timing, the LEF abstract and the pin-order
+       files against the final DEF, the GDS's cells and layers
+     - ``tests/cases/views`` (``make check-views-cases``)
+
+``make test-checks`` runs the bad inputs of the first three checks and of the
+flow's own guards in CI. The scan shift and four-state cases take about two
+minutes each and the view cases need a finished layout, so they run outside CI.
 
 Known limits
 ------------
