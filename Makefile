@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
-	check-floorplan-final check-macros-final check-chains-final scan-shift four-state views check-views check-views-cases reports signoff FORCE
+	check-floorplan-final check-macros-final check-chains-final scan-shift four-state views check-views check-views-cases check-sim-cases reports signoff FORCE
 
 all: place
 
@@ -234,6 +234,10 @@ reports: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl scripts/worst_paths.tcl
 # each view in build/views against the final layout and flat timing, without writing them again
 check-views:
 	scripts/check_views.sh --views $(VIEW_DIR) --out $(CURDIR)/build/views_check --def $(PNR_DIR)/6_final.def
+
+# the scan shift and four-state simulations refuse their bad inputs
+check-sim-cases: $(PNR_DIR)/3_4_stitch.odb
+	tests/cases/sim_cases.sh build/tests/sim_cases
 
 # the view checks refuse an edited copy of each view
 check-views-cases:

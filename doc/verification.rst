@@ -257,7 +257,12 @@ check was seen to fail on the bad inputs kept in ``tests/cases``.
 
 ``make test-checks`` runs the bad inputs of the first three checks and of the
 flow's own guards in CI. The scan shift and four-state cases take about two
-minutes each and the view cases need a finished layout, so they run outside CI.
+minutes each (``make check-sim-cases``, 7 minutes in all) and the view cases need
+a finished layout (``make check-views-cases``), so they run outside CI. On the
+release layout every one of them failed as it should, for instance::
+
+    FAIL 117090.0 ns: scan chain 0: 727 of 1495 bits differ, the output is the input delayed by 1430 cycles, the chain list says 1431
+    FAIL 17.7 ns: in reset: hit_ready 0, out_valid 0, cfg_out x, scan_out 00000000
 
 Known limits
 ------------
