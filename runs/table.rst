@@ -126,3 +126,30 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 919,585
+   * - :doc:`010 <010_clean_rebuild>`
+     - bf621f7
+     - rebuild from an empty folder, SIGNOFF PASS
+     - +0.538
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 919,585
+   * - :doc:`011 <011_clock_balance>`
+     - 176c083
+     - balanced clk tree, global route
+     - +0.549
+     - 0
+     - +0.031
+     - 0
+     -
+     - 923,628
+   * - :doc:`012 <012_release_build>`
+     - e457658
+     - release build from an empty folder
+     - +0.675
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 924,277

@@ -12,39 +12,72 @@ counters. The block is one flat level on IHP SG13G2.
 
 ![layout](runs/layout.png)
 
-**Status: signed off.** The whole sign-off run (`signoff run
-signoff/palila_rdm.toml`, commit fd7627c) gave SIGNOFF PASS in the modes func and
-shift at the slow, typical and fast corners, and the project's own checks of
-`make signoff` pass on the same database. `make signoff` as one command
-(runs/009_make_signoff.rst) gave SIGNOFF PASS with every project check passing,
-reusing the stages built in run 008; a rebuild from an empty build folder has not
-been timed in one piece. RTL is frozen at `EB_DEPTH` = 32.
+**Release 1.0, commit e457658.** A fresh checkout of that commit with an empty
+build folder gave, by `make signoff SIGNOFF_FLAGS="--release --record"` and
+`make views` (runs/012_release_build.rst), SIGNOFF PASS under the release bars in
+the modes func and shift at the slow, typical and fast corners, every project
+check passing, and every hand-off view passing `make check-views`. The views are
+listed in doc/release.rst.
 
 ## Targets and results
 
-Figures are from that sign-off run unless the run column says otherwise.
+Every figure is from run 012 unless the run column says otherwise.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.538 ns (func), +2.305 ns (shift, 40 ns) | sign-off, fd7627c |
-| Hold at slow and fast | no negative slack | WNS +0.020 ns (fast), +0.025 ns (slow) | sign-off, fd7627c |
-| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | bench `workload`, sign-off, fd7627c |
-| Lost words, merge bubbles | 0, 0 | 0, 0 in every run that prints them | bench, sign-off, fd7627c |
+| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.675 ns (func), +2.072 ns (shift, 40 ns) | sign-off `slack` |
+| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | sign-off `slack` |
+| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | bench `workload` |
+| Lost words, merge bubbles | 0, 0 | 0, 0 in every run that prints them | sign-off `bench` |
 | SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | bench and unit benches |
-| Size | about 28,000 cells | 22,178 logic cells at EB_DEPTH 32 | sign-off `size`, fd7627c; runs/001 |
-| Starting utilization | 53% | 52.96% at the floorplan, 58.4% placed and routed | runs/002, sign-off `placement` |
-| Die | 1.6:1, long side south | 2,123.04 x 1,326.78 um (2.82 mm2) | sign-off `placement` |
-| Static IR drop | 3% per rail | 0.10% (1.14 mV), fed at the TopMetal1 straps | sign-off `ir` |
-| Power on the workload | | 25.9 mW at typical | sign-off `power` |
+| Size | about 28,000 cells | 22,178 logic cells, 9,244 flops | sign-off `size`; runs/001 |
+| Starting utilization | 53% | 52.96% at the floorplan, 58.5% placed and routed | runs/012, sign-off `placement` |
+| Die | 1.6:1, long side south | 2,123.04 x 1,326.78 um (2.82 mm2), fixed since RTL freeze | sign-off `goals` |
+| Static IR drop | 3% per rail | 0.10% (1.16 mV), fed at the TopMetal1 straps | sign-off `ir` |
+| Power on the workload | | 26.4 mW at typical, of which 10.7 mW in the clock trees | sign-off `power` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna faults | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 20 of 20 | sign-off, fd7627c; doc/verification.rst |
-| Scan | eight chains within domains | every chain shifts its exact length | `make scan-shift` on the final netlist |
+| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 by the own bench | sign-off `coverage`, `mutants`; doc/verification.rst |
+| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | `make check-chains-final`, `make scan-shift` |
 | No 512x64 macro | none in netlist, DEF, GDS | link of a 512x64 instance fails; none in netlist, DEF, GDS | `make test-checks`, `make check-macros-final` |
-| Clock slew at typical | 150 ps at register clock pins | 78 ps; clock skew 0.72 ns, port skew 0.19 ns | sign-off `clocks` |
-| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, so TM2.bR is met by construction | `make check-floorplan-final` |
+| Clock slew at typical | 150 ps at register clock pins | 85 ps | sign-off `clocks` |
+| clk skew at slow | | 0.28 ns (0.72 ns with the builder's tree alone, run 010) | sign-off `clocks`, `make reports` |
+| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, so TM2.bR is met by construction | `make check-floorplan-final`, `make check-views` |
+| Hand-off views | GDS, LEF, timing model, pin orders | every model arc within 40 ps of flat timing at every corner and mode; LEF, pins and GDS as the layout | `make check-views` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
-at all three corners.
+at all three corners; LVS treats the SRAMs as the kit's black boxes.
+
+## Closed, open and unchecked
+
+Closed in release 1.0:
+
+- The whole sign-off run under the release bars, and every project check of
+  `make signoff`: floorplan, pins and TopMetal2, the 512x64 exclusion, the scan
+  chains, scan shift through every chain, and the four-state reset simulation.
+- Every hand-off view checked by `make check-views`, and every view check seen to
+  fail on an edited view (`make check-views-cases`).
+- The outline is fixed in `flow/outline.tcl` and held by the locked goal on the
+  die area.
+
+Open or unchecked:
+
+- The kit's density rules are not run, by sign-off's `drc` or by the project;
+  the chip's fill has to meet them.
+- The SRAMs are the kit's black boxes in LVS, and their timing comes from the
+  kit's Liberty views only.
+- Two counter-limit mutants (seed 1 mutant 5, seed 2 mutant 22) are killed only
+  by the extra bench, which simulates 7.2 ms and is not run on netlists; the own
+  bench meets the release bar without them (29 of 30).
+- The view check's tolerance of 40 ps lies 1 ps above the largest difference seen
+  (39 ps of hold at slow, from the lumped clock pin load of the model); the
+  integration notes ask the chip to keep that margin or to time those boundaries
+  flat.
+- No chip-level timing beyond the view check's small top has been run with the
+  views.
+- The bad inputs of the scan shift and four-state checks (`make check-sim-cases`,
+  7 minutes) and of the view checks run outside CI.
+- Only clk is balanced by the project's own step; the port clocks keep the
+  builder's trees (up to 0.22 ns of spread at slow, `p1_clk`).
 
 ## Using the repository
 
@@ -55,15 +88,21 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | testbench, mutants and coverage under sign-off, the flow through placement, the floorplan and macro checks, the checks' own bad-input tests, and `signoff --early` on the placed database |
-| `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, netlist, both SDC files and the pin-order files |
-| `make signoff` | every stage from synthesis to GDS, the whole sign-off run, then the project's own checks (floorplan, 512x64, scan shift, four-state reset) |
+| `make ci` | testbench, mutants and coverage under sign-off, the flow through scan stitching, the floorplan, macro and chain checks, the checks' own bad-input tests, and `signoff --early` on the placed database |
+| `make signoff` | every stage from synthesis to GDS, the whole sign-off run, then the project's own checks (floorplan, 512x64, chains, scan shift, four-state reset); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | the hand-off views in `build/views` (doc/release.rst) |
+| `make check-views` | each view against the final layout and flat timing |
+| `make check-views-cases` | the view checks on edited copies of the views, each of which must fail |
+| `make check-sim-cases` | the scan shift and four-state simulations on their bad inputs, each of which must fail |
+| `make reports` | clock insertion delay and skew per corner and mode, and the worst paths of each group |
 | `make bench` | `signoff run signoff/palila_rdm.toml --only lock,design,bench` |
 | `make place` | synthesis (ORFS) and the project's own stages through detailed placement |
 | `make unit` | the unit benches in `tests/unit` |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 
-Build outputs go to `build/`, which can be a link to a cache folder.
+Build outputs go to `build/`, which can be a link to a cache folder. The routing
+stages run on a fixed eight threads, since the router's result depends on the
+thread count.
 
 ## Documents
 
@@ -73,20 +112,5 @@ Build outputs go to `build/`, which can be a link to a cache folder.
 - `doc/model_check.rst`: the Murphi models of the credit link and the FIFO pipeline.
 - `doc/verification.rst`: the bench runs, mutant draws and known limits.
 - `doc/integration.rst`: what the chip top needs to place, power, clock and time the block.
-- `runs/`: the run records.
-
-## Notes
-
-- The SDC sets no clock-path slew limit, so no clock-tree slew script of the
-  project's own is needed; sign-off's `clocks` check measures the slew at the
-  registers' clock pins.
-- The hand-off Liberty models are written one corner per session with ideal input
-  edges, so the driving cell of the block's constraints is not counted into
-  their arcs. They were read back only for a spot check of one arc
-  (`clk` to `out_valid`: 3.40 ns at slow, 1.38 ns at fast, smallest load); no
-  chip-level timing has been run with them.
-- `signoff/pending` holds one project row: the specification's locked planned
-  size (`cells = 56000`) is twice the requirements' figure of about 28,000 cells.
-  The design's 22,178 logic cells are within both, and the size check passes.
-- The sign-off `drc` check does not run the kit's density rules; the chip's fill
-  step has to meet density.
+- `doc/release.rst`: the release note with the list of views.
+- `runs/`: the run records and the run table.
