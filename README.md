@@ -13,15 +13,15 @@ counters. The block is one flat level on IHP SG13G2.
 ![layout](runs/layout.png)
 
 **Release 1.0, commit e457658.** A fresh checkout of that commit with an empty
-build folder gave, by `make signoff SIGNOFF_FLAGS="--release --record"` and
-`make views` (runs/012_release_build.rst), SIGNOFF PASS under the release bars in
-the modes func and shift at the slow, typical and fast corners, every project
-check passing, and every hand-off view passing `make check-views`. The views are
-listed in doc/release.rst.
+build folder gave, by `make signoff SIGNOFF_FLAGS=--release` and `make views`
+(runs/012_release_build.rst), SIGNOFF PASS under the release bars in the modes
+func and shift at the slow, typical and fast corners, every project check
+passing, and every hand-off view passing `make check-views`. The views are listed
+in doc/release.rst.
 
 ## Targets and results
 
-Every figure is from run 012 unless the run column says otherwise.
+Every figure is from run 012 unless the source column names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Every figure is from run 012 unless the run column says otherwise.
 | Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | bench `workload` |
 | Lost words, merge bubbles | 0, 0 | 0, 0 in every run that prints them | sign-off `bench` |
 | SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | bench and unit benches |
-| Size | about 28,000 cells | 22,178 logic cells, 9,244 flops | sign-off `size`; runs/001 |
+| Size | about 28,000 cells | 22,178 logic cells, 9,244 flops | sign-off `size`; runs/002 |
 | Starting utilization | 53% | 52.96% at the floorplan, 58.5% placed and routed | runs/012, sign-off `placement` |
 | Die | 1.6:1, long side south | 2,123.04 x 1,326.78 um (2.82 mm2), fixed since RTL freeze | sign-off `goals` |
 | Static IR drop | 3% per rail | 0.10% (1.16 mV), fed at the TopMetal1 straps | sign-off `ir` |
@@ -78,6 +78,11 @@ Open or unchecked:
   7 minutes) and of the view checks run outside CI.
 - Only clk is balanced by the project's own step; the port clocks keep the
   builder's trees (up to 0.22 ns of spread at slow, `p1_clk`).
+- A release run of sign-off leaves the kit's extra DRC rules out at this size;
+  they ran and passed in the sign-off run that wrote `runs/signoff.csv`, on the
+  identical layout. A release run cannot write the record, so after a layout
+  change the record is renewed by a run of its own (`--record`) before the
+  release run.
 
 ## Using the repository
 
