@@ -6,6 +6,34 @@ synth = "build/eco1/flow/results/ihp-sg13g2/palila_rdm/base/1_2_yosys.v"
 odb = "build/eco1/pnr/7_final.odb"
 gds = "build/eco1/pnr/7_final.gds"
 
+# the ECO against release 1.1's final layout: only the edit list's cells are new, and every other cell stays
+# where it was signed off
+[frozen]
+start = "build/pnr/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "filler cells are removed with the fill before the edits and placed again after them, so fillers beside the new cells change"
+
+# goals from the ECO's edit list (eco/edit.tcl): per port an and3, a nor2b and a mux2 for the frame source,
+# and one inverter per source for the parity term, 17 cells and 17 nets; the 29 existing nets whose pins
+# change, with the 17 new ones, are 46 rerouted nets. Allowed on top: 10 hold delay cells with their
+# 20 nets, 10 antenna diodes on their nets, and 20 nets that the router rips up beside the new wires.
+[[goal]]
+figure = "cells_added"
+max = 37
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 96
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
