@@ -197,23 +197,28 @@ VIEW_DIR := $(CURDIR)/build/views
 VIEW_WORK := $(CURDIR)/build/views_work
 
 # per corner, the input edges of the block's own drivers, then each mode's timing models; the abstract,
-# netlist and pin-order files come with the slow functional session
-views: $(PNR_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+# netlist and pin-order files come with the slow functional session. Arguments: layout folder, its final
+# stage, the views' folder and a work folder.
+define write_views
+	mkdir -p $(3) $(4)
 	for corner in slow typ fast; do \
 		for step in edges func shift; do \
-			log=$(VIEW_WORK)/views_$${corner}_$$step.log; \
-			VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_CORNER=$$corner VIEW_STEP=$$step \
+			log=$(4)/views_$${corner}_$$step.log; \
+			PNR_DIR=$(1) FINAL_STAGE=$(2) VIEW_DIR=$(3) VIEW_WORK=$(4) VIEW_CORNER=$$corner VIEW_STEP=$$step \
 				$(OPENROAD) flow/scripts/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/palila_rdm.gds
-	cp $(PNR_DIR)/6_final_max.spef $(VIEW_DIR)/palila_rdm_slow.spef
-	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/palila_rdm_typ.spef
-	cp $(PNR_DIR)/6_final_min.spef $(VIEW_DIR)/palila_rdm_fast.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	cp $(PNR_DIR)/3_4_stitch_chains.txt $(VIEW_DIR)/palila_rdm_scan_chains.txt
-	ls -l $(VIEW_DIR)
+	cp $(1)/$(2).gds $(3)/palila_rdm.gds
+	cp $(1)/$(2)_max.spef $(3)/palila_rdm_slow.spef
+	cp $(1)/$(2).spef $(3)/palila_rdm_typ.spef
+	cp $(1)/$(2)_min.spef $(3)/palila_rdm_fast.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(3)/
+	cp $(PNR_DIR)/3_4_stitch_chains.txt $(3)/palila_rdm_scan_chains.txt
+	ls -l $(3)
+endef
+
+views: $(PNR_DIR)/6_final.gds
+	$(call write_views,$(PNR_DIR),6_final,$(VIEW_DIR),$(VIEW_WORK))
 
 # clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
 # on the final database and the extraction of its corner
@@ -304,4 +309,5 @@ signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 	for check in $(SIGNOFF_CHECKS); do \
 		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	make --no-print-directory eco-signoff || { echo "signoff: ECO 1 failed"; status=1; }; \
 	exit $$status

@@ -97,3 +97,81 @@ proc record_step {step before} {
     close $handle
     puts $summary
 }
+
+# the cells that the edit list added, by name
+proc eco_cells {} {
+    return [lmap inst [[ord::get_db_block] getInsts] {expr {[string match eco1_* [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Detailed placement that moves only the given cells: every other placed cell is locked for it and gets its
+# status back afterwards. A new cell starts at the middle of the cells it connects to.
+proc place_only {cells} {
+    set block [ord::get_db_block]
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+        if {[$inst isPlaced]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || ![$peer isPlaced]} continue
+                lassign [$peer getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            error "eco: $[$inst getName] connects to no placed cell"
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set restore [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || ![$inst isPlaced]} continue
+        dict set restore [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {name status} $restore {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+}
+
+# Routing of the nets whose pins changed: their old wires go, and global and detailed routing connect them again
+proc reroute {nets} {
+    global_route -start_incremental
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "eco: wires removed from $removed of [llength $nets] nets"
+    global_route -end_incremental -congestion_report_file $::reports/[file rootname [file tail [info script]]]_congestion.rpt
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+    detailed_route -output_drc $::reports/[file rootname [file tail [info script]]]_drc.rpt -verbose 1
+    puts "eco: [drt::detailed_route_num_drvs] DRC markers"
+}
+
+# every signal net with a pin on one of the given cells
+proc nets_of {cells} {
+    set nets [dict create]
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}

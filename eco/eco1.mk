@@ -64,3 +64,97 @@ endef
 
 $(eval $(call eco_step,7_1_strip,$(PNR_DIR)/6_final.odb,strip,))
 $(eval $(call eco_step,7_2_edit,$(ECO_PNR)/7_1_strip.odb,edit,))
+$(eval $(call eco_step,7_3_place,$(ECO_PNR)/7_2_edit.odb,place,))
+
+# the router's result depends on its thread count, so routing steps run on a fixed eight
+THREADS_7_4_route := 8
+$(eval $(call eco_step,7_4_route,$(ECO_PNR)/7_3_place.odb,route,))
+
+# release 1.1's hold slack per endpoint, which the hold step compares with
+$(ECO_PNR)/base_hold.stamp: $(PNR_DIR)/6_final.odb FORCE
+	$(STAMP) $@ $< $(PNR_DIR)/6_final_max.spef $(PNR_DIR)/6_final_min.spef eco/base_hold.tcl eco/common.tcl $(CORNER_SCRIPTS)
+
+$(ECO_PNR)/base_hold.txt: $(ECO_PNR)/base_hold.stamp
+	mkdir -p $(ECO_PNR)/logs
+	ECO_PNR=$(ECO_PNR) BASE_PNR=$(PNR_DIR) $(OPENROAD) eco/base_hold.tcl 2>&1 | grep -v ODB-0227 > $(ECO_PNR)/logs/base_hold.log
+	grep "^eco:\|^release" $(ECO_PNR)/logs/base_hold.log
+
+$(ECO_PNR)/7_4_route_max.spef: $(ECO_PNR)/7_4_route.odb eco/extract.tcl
+	ECO_PNR=$(ECO_PNR) $(OPENROAD) eco/extract.tcl 2>&1 | grep -v ODB-0227 > $(ECO_PNR)/logs/7_4_extract.log
+
+THREADS_7_5_hold := 8
+$(eval $(call eco_step,7_5_hold,$(ECO_PNR)/7_4_route.odb,hold,$(ECO_PNR)/base_hold.txt $(ECO_PNR)/7_4_route_max.spef $(CORNER_SCRIPTS)))
+
+THREADS_7_final := 8
+$(eval $(call eco_step,7_final,$(ECO_PNR)/7_5_hold.odb,final,flow/density_fill.json))
+
+$(ECO_PNR)/7_final.gds: $(ECO_PNR)/7_final.odb scripts/stream_gds.py scripts/fill_activ.py
+	cd $(ECO_PNR) && klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
+		-rd in_def=7_final.def -rd gds=$@ -rd top=$(DESIGN_NAME) \
+		-rd tech=$(KLAYOUT_TECH) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" 2>&1 | tee $(ECO_PNR)/logs/7_gds.log
+	klayout -zz -r scripts/fill_activ.py -rd gds=$@ -rd top=$(DESIGN_NAME) \
+		-rd report=$(ECO_PNR)/reports/7_activ_fill.txt 2>&1 | tee -a $(ECO_PNR)/logs/7_gds.log
+	test -s $(ECO_PNR)/reports/7_activ_fill.txt
+
+eco: $(ECO_PNR)/7_final.gds $(ECO_NETLIST)
+	cat $(ECO_PNR)/reports/7_*.txt | grep "^7_"
+
+# the project's own checks on the ECO's layout, as on release 1.1's
+ECO_CHECKS := eco-check-floorplan eco-check-macros eco-check-chains eco-check-fill eco-check-fill-cases eco-fill-timing \
+	eco-scan-shift eco-four-state
+.PHONY: $(ECO_CHECKS) eco-views eco-check-views eco-check-views-cases eco-density eco-signoff
+
+eco-check-floorplan: $(ECO_PNR)/7_final.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-check-macros: $(ECO_PNR)/7_final.gds $(ECO_NETLIST)
+	tclsh scripts/check_macro_names.tcl $(ECO_NETLIST) $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.gds
+
+eco-check-chains: $(ECO_PNR)/7_final.odb
+	STITCHED_DB=$< $(OPENROAD) scripts/check_chains.tcl
+
+eco-check-fill: $(ECO_PNR)/7_final.odb
+	FILL_DB=$< $(OPENROAD) scripts/check_fill.tcl
+
+eco-check-fill-cases: $(ECO_PNR)/7_final.odb
+	tests/cases/fill/run.sh $< build/eco1/tests/fill
+
+eco-fill-timing: $(ECO_PNR)/7_final.odb
+	scripts/fill_timing.sh $< $(ECO_PNR)/7_final_max.spef $(ECO_PNR)/7_final_min.spef build/eco1/reports/fill_timing
+	cp build/eco1/reports/fill_timing/fill_timing.txt build/eco1/reports/fill_timing.txt
+
+eco-scan-shift: $(ECO_PNR)/7_final.odb
+	scripts/scan_shift_sim.sh $< $(PNR_DIR)/3_4_stitch_chains.txt build/eco1/checks/scan_shift
+
+eco-four-state: $(ECO_NETLIST)
+	scripts/four_state_sim.sh --rtl $(ECO_SRC)/rtl --work build/eco1/checks/four_state/rtl
+	scripts/four_state_sim.sh --netlist $(ECO_NETLIST) --work build/eco1/checks/four_state/synth
+
+# hand-off views of the ECO; its abstract must equal release 1.1's
+ECO_VIEW_DIR := $(ECO_WORK)/views
+
+eco-views: $(ECO_PNR)/7_final.gds
+	$(call write_views,$(ECO_PNR),7_final,$(ECO_VIEW_DIR),$(ECO_WORK)/views_work)
+
+eco-check-views: views
+	cmp $(VIEW_DIR)/palila_rdm.lef $(ECO_VIEW_DIR)/palila_rdm.lef
+	scripts/check_views.sh --views $(ECO_VIEW_DIR) --out $(ECO_WORK)/views_check --def $(ECO_PNR)/7_final.def
+
+eco-check-views-cases:
+	FINAL_DEF=$(ECO_PNR)/7_final.def tests/cases/views/run.sh $(ECO_VIEW_DIR) build/eco1/tests/views
+
+eco-density: $(ECO_PNR)/7_final.gds
+	mkdir -p $(ECO_WORK)/reports
+	klayout -zz -r scripts/density_report.py -rd gds=$< -rd top=$(DESIGN_NAME) -rd report=$(ECO_WORK)/reports/density.txt \
+		-rd threads=$(NUM_CORES) > $(ECO_WORK)/reports/density.log 2>&1 || { tail -5 $(ECO_WORK)/reports/density.log; exit 1; }
+	cat $(ECO_WORK)/reports/density.txt
+
+# sign-off of the ECO and its own checks, each of which runs, and any failure fails the target
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/palila_rdm_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_CHECKS); do \
+		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

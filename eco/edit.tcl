@@ -77,15 +77,15 @@ for {set port 0} {$port < 4} {incr port} {
     set map1 [q_net "$transfer.copy\[2\]"]
     set map2 [q_net "$transfer.copy\[3\]"]
 
-    set and_net [add_net eco1_frame_map_$port]
-    set and_cell [add_cell sg13g2_and3_1 eco1_frame_map_$port]
+    set and_net [add_net eco1_map_five_$port]
+    set and_cell [add_cell sg13g2_and3_1 eco1_map_five_gate_$port]
     connect $and_cell A $loaded
     connect $and_cell B $map2
     connect $and_cell C $map0
     connect $and_cell X $and_net
 
     set select_net [add_net eco1_frame_select_$port]
-    set select_cell [add_cell sg13g2_nor2b_1 eco1_frame_select_$port]
+    set select_cell [add_cell sg13g2_nor2b_1 eco1_frame_select_gate_$port]
     connect $select_cell A $map1
     connect $select_cell B_N $and_net
     connect $select_cell Y $select_net
@@ -184,7 +184,7 @@ foreach prefix $sources {
         }
     }
     set inverted [add_net eco1_parity_$source_index]
-    set inverter [add_cell sg13g2_inv_1 eco1_parity_$source_index]
+    set inverter [add_cell sg13g2_inv_1 eco1_parity_inverter_$source_index]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $inverted
@@ -192,7 +192,7 @@ foreach prefix $sources {
     lappend released $widest
     connect $inverter A $net
     connect $inverter Y $inverted
-    puts "eco: source $source_index parity net $widest ($widest_size of 32 bits, [llength $loads] loads) inverted by eco1_parity_$source_index"
+    puts "eco: source $source_index parity net $widest ($widest_size of 32 bits, [llength $loads] loads) inverted by eco1_parity_inverter_$source_index"
     incr source_index
     incr edits
 }

@@ -8,13 +8,14 @@ file mkdir $views $work
 # one corner a session, so each timing model gets its own corner's delays
 set stdcell [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set macro [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set spef [dict get {slow 6_final_max.spef typ 6_final.spef fast 6_final_min.spef} $corner]
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
+set spef [dict get [list slow ${stage}_max.spef typ $stage.spef fast ${stage}_min.spef] $corner]
 
 read_liberty $platform/lib/sg13g2_stdcell_$stdcell.lib
 foreach lib [lsort [glob $::env(MACRO_DIR)/lib/*_$macro.lib]] {
     read_liberty $lib
 }
-read_db $::env(PNR_DIR)/6_final.odb
+read_db $::env(PNR_DIR)/$stage.odb
 read_spef $::env(PNR_DIR)/$spef
 set ::clock_tree_built 1
 

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 good=$(realpath "${1:-build/views}")
-final_def=${PNR_DIR:-$PWD/build/pnr}/6_final.def
+final_def=${FINAL_DEF:-${PNR_DIR:-$PWD/build/pnr}/6_final.def}
 cases=tests/cases/views
 work=${2:-build/tests/views}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
