@@ -5,7 +5,8 @@ Palila-RDM merges the event words of four neighbouring readout chips, received o
 four source-synchronous DDR links, with the chip's own hits from the local hit bus,
 and sends one 36-bit word per core cycle to the uplink serializer under credit flow
 control. This document specifies what is seen at the ports and in the configuration
-ring. It is the reference for the testbench and the reference model.
+ring. It is the reference for the testbench and the reference model. It describes
+release 1.2, and says where release 1.1 differs.
 
 Ports
 -----
@@ -165,13 +166,15 @@ Word format
    * - Signal
      - Beat b (0 to 7)
    * - ``pN_frame``
-     - 1 in beats 0 and 1, 0 in beats 2 to 7
+     - 1 in beats 0 and 1, 0 in beats 2 to 7 (``pN_lane[5]`` carries the frame
+       instead under lane map 5)
    * - ``pN_lane[l]``, l = 0 to 3
      - event bit 8l + b
    * - ``pN_lane[4]``
      - parity bit b: even parity of data lane (b mod 4) over beats 4(b div 4) to 4(b div 4) + 3
    * - ``pN_lane[5]``
-     - spare lane: a copy of the failed lane, when the transmitter has remapped one
+     - spare lane: a copy of the failed lane, when the transmitter has remapped
+       one, or the frame strobe, when it has moved the frame there
 
 Each data lane carries one byte of the event, least significant bit first. Parity
 bit b is the XOR of event bits 8l + 4h to 8l + 4h + 3, with l = b mod 4 and
@@ -192,6 +195,19 @@ was ended is discarded and counted once in the port's framing-error counter. A l
 that sends a frame strobe in every pair therefore counts a framing error for every
 pair after the first, and a link that never completes a word is still counted.
 
+Under lane map 5 the deserializer reads the frame strobe from the even-beat sample
+of the spare lane (``pN_lane[5]``) in place of ``pN_frame``. That sample is taken by
+the same flops and on the same edges as the frame pin's, so the rules above apply
+to it unchanged. The frame source follows the port-domain copy of the lane map in
+the cycle that reads the beat pair, and the spare lane frames only while the
+port's configuration copy is loaded (see `Resets`_) and holds 5. Before the first
+load after a port reset the frame pin is read, whatever the copy holds, because the
+copy has no reset. A change of the map to or from 5 while a word is in progress
+either ends that word, counting one framing error, or discards it uncounted as an
+idle slot would. The transmitter must move the frame strobe to the spare lane
+before the map is set to 5, and back before it is set to another value. In release
+1.1 the frame is always read from ``pN_frame``.
+
 A word that is complete is accepted when the port is enabled and its configuration
 has been loaded (see `Resets`_). The port enable and lane map that apply to a word
 are the port-domain copies at the moment the word's last beat pair is captured.
@@ -201,7 +217,10 @@ Lane remap
 
 Each port has a three-bit lane map. A value m of 0 to 4 replaces the eight bits of
 lane m (data lane 0 to 3, or the parity lane for m = 4) with the eight bits of the
-spare lane, beat for beat. The value 7 replaces nothing, and 5 and 6 act as 7.
+spare lane, beat for beat. The values 5, 6 and 7 replace no lane, and software
+writes 7 for no remap. The value 5 moves the frame strobe to the spare lane (see
+`Framing`_), so it serves a port whose frame lane has failed. In release 1.1, 5 and 6
+act as 7.
 The remap is applied before the parity check, so a failed lane that is remapped
 gives no parity errors.
 
@@ -276,10 +295,13 @@ Output word
    * - ``out_data[34:32]``
      - source: 0 to 3 for port 0 to 3, 4 for the hit bus
    * - ``out_data[35]``
-     - even parity of bits 34 to 0 (the XOR of those bits)
+     - odd parity of bits 34 to 0 (the XNOR of those bits)
 
 A word is delivered in every ``clk`` cycle in which ``out_valid`` is 1. Each word
-is delivered exactly once. ``out_data`` is undefined while ``out_valid`` is 0.
+is delivered exactly once. While ``out_valid`` is 0, ``out_data`` is all zeros, from
+the first rising ``clk`` edge of a core reset on. That idle value has even parity,
+so it is never a valid word. In release 1.1 bit 35 is the even parity (XOR) of bits
+34 to 0, and ``out_data`` is undefined while ``out_valid`` is 0.
 
 Credit count
 ~~~~~~~~~~~~
@@ -448,7 +470,8 @@ functional frequency, and may be applied at any time and in any order.
        counters, the credit count (to 8), the output register
      - configuration shadow and port-domain copies, snapshot registers
    * - ``pN_rst_n``
-     - port N's capture, deserializer, lane-map copy and elastic buffer
+     - port N's capture, deserializer and elastic buffer, and the loaded state of
+       its configuration copy (the copy itself has no reset)
      - words already in port N's event FIFO, which are still delivered; the counters
    * - ``cfg_rst_n``
      - the ring (configuration fields to their defaults, every other bit to 0),

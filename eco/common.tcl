@@ -146,6 +146,8 @@ proc place_only {cells} {
 }
 
 # Routing of the nets whose pins changed: their old wires go, and global and detailed routing connect them again
+# Nets made in an earlier session are news to the incremental global router, so each net's pins are
+# connected again after it starts, which marks the net for routing.
 proc reroute {nets} {
     global_route -start_incremental
     set removed 0
@@ -154,12 +156,20 @@ proc reroute {nets} {
             odb::dbWire_destroy [$net getWire]
             incr removed
         }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
     puts "eco: wires removed from $removed of [llength $nets] nets"
     global_route -end_incremental -congestion_report_file $::reports/[file rootname [file tail [info script]]]_congestion.rpt
     set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
     detailed_route -output_drc $::reports/[file rootname [file tail [info script]]]_drc.rpt -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] DRC markers"
+    set unrouted [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    if {[llength $unrouted]} {
+        error "eco: [llength $unrouted] nets left without wires: $unrouted"
+    }
 }
 
 # every signal net with a pin on one of the given cells

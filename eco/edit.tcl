@@ -149,8 +149,10 @@ proc net_support {net} {
 net_support [[$parity_register findITerm D] getNet]
 puts "eco: parity cone of [dict size $cone_cells] cells"
 
-# Each source's parity enters the cone through nets that depend on its event word alone. Inverting one of them
-# inverts that source's parity term, which is what the inverted source constant does in the RTL.
+# Each source's parity enters the cone through XOR gates that depend on its event word alone. Inverting the
+# widest of them inverts that source's parity term, which is what the inverted source constant does in the
+# RTL. Other gates of the same support, such as the NAND pairs that synthesis builds XORs from, are not parity
+# functions and are passed over.
 set source_index 0
 foreach prefix $sources {
     set widest ""
@@ -167,7 +169,7 @@ foreach prefix $sources {
         if {!$own} continue
         set net [$block findNet $name]
         set driver [[$net getFirstOutput] getInst]
-        if {[$driver findITerm CLK] ne "NULL"} continue
+        if {![regexp {^sg13g2_xn?or2_} [[$driver getMaster] getName]]} continue
         if {[llength $regs] > $widest_size || ([llength $regs] == $widest_size && $name < $widest)} {
             set widest $name
             set widest_size [llength $regs]

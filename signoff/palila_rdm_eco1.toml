@@ -11,8 +11,6 @@ gds = "build/eco1/pnr/7_final.gds"
 [frozen]
 start = "build/pnr/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "filler cells are removed with the fill before the edits and placed again after them, so fillers beside the new cells change"
 
 # goals from the ECO's edit list (eco/edit.tcl): per port an and3, a nor2b and a mux2 for the frame source,
 # and one inverter per source for the parity term, 17 cells and 17 nets. The 29 existing nets whose pins
