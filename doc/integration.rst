@@ -329,15 +329,20 @@ most 2.9% (34.8 mV).
 Fill and density
 ----------------
 
-The block is filled to the kit's density rules by itself, because its abstract
-blocks Metal1 to TopMetal1 over the whole outline and the chip's fill cannot
-enter it. The GDS carries metal fill on Metal1 to TopMetal1 and Activ fill, all in
-the top cell, on the kit's fill datatype. Over the block the chip may add fill or
-straps on TopMetal2 only, under the kit's rule TM2.bR, and the LEF abstract says
-so in a comment above its blockages (LEF readers drop comments, so the blockages
-themselves are what a router obeys). The block draws nothing on TopMetal2, so the kit's global
-TopMetal2 minimum (TM2.c, 25%) is left to the chip: the chip's TopMetal2 grid and
-fill over the block must bring the chip as a whole to that minimum.
+The kit's density rules are not part of the block's sign-off. They are judged by
+the chip's own run on the assembled GDS, because only that run sees TopMetal2,
+which the block leaves to the chip, and the windows that straddle the block's
+edge. The block fills the layers it owns to those rules, and its measured
+densities below are what the chip's run will find inside the outline.
+
+The block's abstract blocks Metal1 to TopMetal1 over the whole outline, so the
+chip's fill cannot enter it there. The GDS carries metal fill on Metal1 to
+TopMetal1 and Activ fill, all in the top cell, on the kit's fill datatype. Over
+the block the chip may add fill or straps on TopMetal2 only, under the kit's rule
+TM2.bR, and the LEF abstract says so in a comment above its blockages (LEF readers
+drop comments, so the blockages themselves are what a router obeys). The block
+draws nothing on TopMetal2, so the kit's global TopMetal2 minimum (TM2.c, 25%) is
+met by the chip's TopMetal2 grid and fill over the block.
 
 The block's densities, measured on the release GDS by ``make density``, are below,
 in percent. Windows are 800 um squares stepped by 400 um from the lower left, with

@@ -466,3 +466,61 @@ clock and data arrive together at the pins and the port clock's insertion delay 
 inside the block. Each lane is captured half a forwarded cycle after its launch,
 so it has 10 - 4.5 = 5.5 ns for setup plus the insertion delay, and 1.0 ns of hold
 minus the insertion delay, which delay cells on the lanes make up.
+
+ECO 1
+-----
+
+Release 1.2 changes two functions of release 1.1 as an engineering change order
+on its signed-off layout: lane map 5 takes the frame strobe from the spare lane,
+and the output parity becomes odd, so that the idle word of zeros is not a valid
+word (Palila-RDM interface, Framing and Output word). Release 1.1's RTL, bench,
+model, constraints and flow scripts stay as they are, and ``make`` still rebuilds
+its database exactly. The change lives in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl.patch``, ``bench.patch``
+     - the RTL change, and the bench and reference-model change, which
+       ``make eco-src`` applies to a copy in ``build/eco1/src``
+   * - ``design.json``
+     - the design description of the patched copy, read by sign-off
+   * - ``eco1.mk``
+     - the ECO's targets, included by the Makefile
+   * - ``strip.tcl`` to ``final.tcl``
+     - one script for each layout step, each saving its own database
+
+The patched RTL is synthesised alone with release 1.1's settings (``make
+eco-synth``). That netlist is the reference for equivalence only: it is not laid
+out, because a new synthesis renames or remaps about half of the cells (11,257
+of 23,574 differ in name or type from release 1.1's netlist) and would undo the
+placement and routing. The layout steps work on release 1.1's final database:
+
+#. ``strip``: the density fill and the filler cells are removed, since the new
+   wires are not known until they are routed.
+#. ``edit``: the edit list. For each port an and3 and a nor2b decode map copy 5
+   with the loaded flag, and a mux2 in front of the frame register's functional
+   loads selects the spare lane's even-beat register. For each of the five
+   sources an inverter on one XOR of its parity tree inverts that source's parity
+   term. Registers are found by their RTL names, and the parity XORs by their
+   support in the cone of ``out_data[35]``. Gates that the edits leave unloaded
+   are swept. That is 17 cells and 17 nets, and 29 existing nets change pins.
+#. ``place``: the new cells start at the middle of the cells they connect to and
+   are legalized with every other cell locked.
+#. ``route``: the wires of the 46 nets go, and incremental global and detailed
+   routing connect them again.
+#. ``hold``: release 1.1's hold slack at each endpoint is compared with the
+   routed ECO's, and a delay cell goes only in front of an endpoint that fails,
+   or is below 0.05 ns and was reduced by the ECO.
+#. ``final``: antenna repair, filler cells and the density fill as in release
+   1.1's final stage, then extraction, and the GDS with its Activ fill.
+
+The frame multiplexer works in the port clock's 20 ns, and the parity inverter
+lengthens a path of ``clk`` that is not among its worst, so the ECO keeps release
+1.1's timing margins. Its sign-off configuration, ``signoff/palila_rdm_eco1.toml``,
+holds the same limits, a ``[frozen]`` table against release 1.1's database (ports,
+pins and their order, outline, clock trees, and the placement of every existing
+cell) and goals on the cells added, removed and moved and on the nets rerouted,
+set from the edit list before the steps ran.

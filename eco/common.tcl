@@ -146,22 +146,33 @@ proc place_only {cells} {
 }
 
 # Routing of the nets whose pins changed: their old wires go, and global and detailed routing connect them again
-# Nets made in an earlier session are news to the incremental global router, so each net's pins are
-# connected again after it starts, which marks the net for routing.
+# The incremental global router routes only nets made or changed after it starts, and a net made in an
+# earlier session has no guides, so such a net is made again under its own name with the same pins.
 proc reroute {nets} {
+    set block [ord::get_db_block]
+    set names [lmap net $nets {$net getName}]
     global_route -start_incremental
     set removed 0
+    set remade 0
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr removed
         }
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $net
+        if {![llength [$net getGuides]]} {
+            set name [$net getName]
+            set fresh [odb::dbNet_create $block ${name}_remade]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $fresh
+            }
+            odb::dbNet_destroy $net
+            $fresh rename $name
+            incr remade
         }
     }
-    puts "eco: wires removed from $removed of [llength $nets] nets"
+    set nets [lmap name $names {$block findNet $name}]
+    puts "eco: wires removed from $removed of [llength $nets] nets, $remade nets without guides made again"
     global_route -end_incremental -congestion_report_file $::reports/[file rootname [file tail [info script]]]_congestion.rpt
     set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
     detailed_route -output_drc $::reports/[file rootname [file tail [info script]]]_drc.rpt -verbose 1
