@@ -6,7 +6,8 @@ what the chip team needs to place, power, clock and time it. Port behaviour is i
 the interface document (Palila-RDM interface), and the floorplan and budgets are
 derived in the plan (Palila-RDM plan). Every figure below was measured on the
 layout of the release build named in the release note (Palila-RDM release 1.1),
-run 014, and figures that involve the SRAMs rest on the kit's Liberty views of
+run 015 (whose layout is byte for byte run 014's, where the clock and path reports
+were made), and figures that involve the SRAMs rest on the kit's Liberty views of
 RM_IHPSG13_1P_512x32_c2_bm_bist.
 
 Views
@@ -344,7 +345,7 @@ drop comments, so the blockages themselves are what a router obeys). The block
 draws nothing on TopMetal2, so the kit's global TopMetal2 minimum (TM2.c, 25%) is
 met by the chip's TopMetal2 grid and fill over the block.
 
-The block's densities, measured on the release GDS by ``make density``, are below,
+The block's densities, measured on the release GDS by ``make density`` in run 015, are below,
 in percent. Windows are 800 um squares stepped by 400 um from the lower left, with
 a last row and column flush with the top and right edges (15 windows).
 

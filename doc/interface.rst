@@ -493,7 +493,13 @@ While a domain is in reset, no interface behind it accepts a transfer:
   have been out of reset for at least 1 us, and the ring is not reset in the next
   1 us, the copy is loaded at once. Every word whose first beat pair is captured
   at the fourth rising edge of ``pN_clk`` after ``pN_rst_n`` rises, or later, is
-  then accepted;
+  then accepted. Under lane map 5 the pair captured at that fourth edge is still
+  framed from ``pN_frame``, because the copy counts as loaded from the next edge
+  on. A word that starts there is accepted if ``pN_frame`` is 1 in that pair, and
+  is otherwise discarded uncounted. When ``pN_frame`` is 1 there and the next word
+  starts at the fifth edge, that word ends the one begun at the fourth with one
+  framing error. Under map 5 every word whose first beat pair is captured at the
+  fifth edge or later is accepted;
 * while the ring is in reset, ``cfg_shift``, ``cfg_capture`` and ``cfg_update``
   are ignored and ``cfg_out`` is 0.
 

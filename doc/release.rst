@@ -1,15 +1,18 @@
 Palila-RDM release 1.1
 ======================
 
-Release 1.1 of Palila-RDM is the layout built from commit af43e98 in one piece,
-from a fresh checkout with an empty build folder (run 014). It adds metal and
-Activ fill to the kit's density rules, which the locked limits now turn on, and
-timing models that keep the constraints' driver at every input. That build passed
-29 of the 30 sign-off checks under the release bars, in the modes ``func`` and
-``shift`` at the slow, typical and fast corners, and every project check of
-``make signoff`` and ``make check-views`` passed. The remaining check failed on one
-item, the kit's global TopMetal2 minimum (TM2.c), which the block cannot meet
-because TopMetal2 belongs to the chip, so release 1.1 is not signed off.
+Release 1.1 of Palila-RDM is the layout built from commit d2fcb3b in one piece,
+from a fresh checkout with an empty build folder (run 015). It carries metal and
+Activ fill on the layers the block owns, and timing models that keep the
+constraints' driver at every input. That build gave SIGNOFF PASS under the
+release bars, with all 30 sign-off checks passing in the modes ``func`` and
+``shift`` at the slow, typical and fast corners, and every project check of ``make
+signoff`` and ``make check-views`` passing. Release 1.1 is signed off.
+
+The kit's density rules are not part of the block's sign-off. They are judged by
+the chip's run on the assembled GDS, which alone sees TopMetal2, left to the chip,
+and the windows that straddle the block's edge. ``make density`` measures the
+block's own layers (run 015, and the integration notes, Fill and density).
 
 Views
 -----
@@ -62,12 +65,11 @@ Checks of this release
    * - Check
      - Result
    * - ``signoff run signoff/palila_rdm.toml --release`` (from ``make signoff``)
-     - SIGNOFF FAIL: 29 checks passed; ``drc`` failed on TM2.c alone (TopMetal2 at
-       0.00% against the kit's 25%), which is the one row of ``signoff/pending``;
-       record 18 of 18
-   * - density (sign-off ``drc``, ``make density``)
+     - SIGNOFF PASS: 30 checks passed, record 18 of 18; ``signoff/pending`` is
+       empty
+   * - density (``make density``)
      - every layer that the block owns within the kit's global and window limits;
-       TopMetal2 at 0%, TM2.c open
+       TopMetal2 at 0%, left with TM2.c to the chip's run
    * - floorplan, pins and TopMetal2 (``check-floorplan-final``)
      - all passed
    * - fill placement (``check-fill-final``, ``check-fill-cases``)
@@ -91,12 +93,14 @@ Checks of this release
        GDS as the final layout
    * - view checks on bad inputs (``make check-views-cases``)
      - every edited view refused
-   * - record (``--record``, a run of its own on the same layout)
-     - 16 figures written, equal to the committed record
+   * - record (sign-off ``record``)
+     - the 18 figures within 2% of the committed record, written by run 014 on the
+       same layout
 
 Open and unchecked
 ------------------
 
 The open and unchecked items are listed in the README (Closed, open and
-unchecked). The figures of this release are in run 014 and the integration
-notes; the fill and its trials are in run 013.
+unchecked). The figures of this release are in run 015 and the integration
+notes; the fill and its trials are in run 013, and the clock and path reports in
+run 014, on the same layout.

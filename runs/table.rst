@@ -171,3 +171,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 924,277
+   * - :doc:`015 <015_release_build>`
+     - d2fcb3b
+     - release 1.1 signed off, density left to the chip's run
+     - +0.675
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 924,277
