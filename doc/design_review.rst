@@ -209,3 +209,72 @@ and are decided at the run named.
        endpoint below 0.05 ns of hold. The worst SRAM input hold in run 012 is
        +0.044 ns at fast, with 5.3 ns of setup left.
      - sign-off ``slack`` at the slow and fast corners, run 012
+
+ECO 1
+-----
+
+Release 1.2's change (lane map 5 frames from the spare lane, odd output parity) was
+reviewed in the same way before the ECO was built, on its specification, its
+edit list and its layout steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-1
+     - A frame read under a map copy that was never loaded. The copy has no reset,
+       so after a port reset it can hold 5, and random data on the spare lane
+       would then start words before the configuration arrives.
+     - high
+     - The spare lane frames only while the copy is loaded and holds 5; before the
+       first load the frame pin is read. The copy counts as loaded from the edge
+       after the fourth, so the pair at the fourth edge is framed from the pin,
+       which the specification now states (interface, Resets).
+     - ``spare_reset`` (port resets with map 5 and random spare data in the load
+       window, first words at edges 4, 5 and 6 with the pin at 0 and at 1, ring
+       and port resets together with map 5 left in the copies); sign-off
+       ``equiv`` of the ECO's netlist
+   * - ECO-2
+     - The idle value of the output word. Inverting bit 35 as the XNOR of the word
+       would make it 1 in every cycle without a grant, and the bus's idle value of
+       zeros would change under the serializer.
+     - medium
+     - The per-source parity constant is inverted in the merger, so bit 35 stays 0
+       without a grant and the idle word keeps its zeros (which have even parity
+       and are no valid word).
+     - every bench run: odd parity on every word of every source, and
+       ``out_data`` zero in every idle cycle and in core reset from its first
+       ``clk`` edge
+   * - ECO-3
+     - A specification delivered only as a patch. The interface document would
+       still describe release 1.1, and a bench written from it would check the
+       old parity and the old meaning of map 5.
+     - medium
+     - The interface document is edited in place for release 1.2 and says where
+       release 1.1 differs; the bench change was written from it.
+     - the patched bench fails on release 1.1's RTL (parity in every run; lost
+       words in ``spare_rate``, ``map_change`` and ``spare_reset``)
+   * - ECO-4
+     - ECO goals taken from a netlist difference. The patched RTL synthesised
+       alone differs from release 1.1's netlist in 11,257 of its 23,574 cells by
+       name or type, so goals read from that difference would admit a new layout.
+     - medium
+     - The goals come from the edit list (17 cells, 46 nets to route) with stated
+       allowances for hold cells, diodes and the router's rip-up, and were set
+       before the layout steps ran.
+     - sign-off ``goals`` and ``frozen`` of ``palila_rdm_eco1``
+   * - ECO-5
+     - Fill removed before the new wires are known. Density fill left in place
+       blocks the new wires or breaks spacing beside them, and fill drawn before
+       the routing would not fit the wires that follow.
+     - medium
+     - The first step removes the density fill and the filler cells, and the last
+       adds fillers and fill again after every wire is routed, with the Activ fill
+       drawn into the new GDS.
+     - ``make eco-check-fill``, sign-off ``drc`` and ``lvs`` on the ECO's GDS,
+       ``make eco-density``

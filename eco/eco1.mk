@@ -5,7 +5,7 @@ ECO_WORK := $(CURDIR)/build/eco1
 ECO_SRC := $(ECO_WORK)/src
 ECO_PNR := $(ECO_WORK)/pnr
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(shell find rtl tb model -type f | sort)
+ECO_COPIED := $(shell find rtl tb model tests/scan -type f | sort)
 
 .PHONY: eco-src eco-synth eco eco-gds eco-bench
 
@@ -16,7 +16,9 @@ $(ECO_WORK)/src.stamp: FORCE
 $(ECO_SRC)/patched.txt: $(ECO_WORK)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/scan $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 		echo "== $$patch"; \
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -124,8 +126,9 @@ eco-fill-timing: $(ECO_PNR)/7_final.odb
 	scripts/fill_timing.sh $< $(ECO_PNR)/7_final_max.spef $(ECO_PNR)/7_final_min.spef build/eco1/reports/fill_timing
 	cp build/eco1/reports/fill_timing/fill_timing.txt build/eco1/reports/fill_timing.txt
 
-eco-scan-shift: $(ECO_PNR)/7_final.odb
-	scripts/scan_shift_sim.sh $< $(PNR_DIR)/3_4_stitch_chains.txt build/eco1/checks/scan_shift
+eco-scan-shift: $(ECO_PNR)/7_final.odb $(ECO_SRC)/patched.txt
+	SCAN_SHIFT_BENCH=$(ECO_SRC)/tests/scan/scan_shift_tb.sv \
+		scripts/scan_shift_sim.sh $< $(PNR_DIR)/3_4_stitch_chains.txt build/eco1/checks/scan_shift
 
 eco-four-state: $(ECO_NETLIST)
 	scripts/four_state_sim.sh --rtl $(ECO_SRC)/rtl --work build/eco1/checks/four_state/rtl

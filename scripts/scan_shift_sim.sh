@@ -17,7 +17,7 @@ sram_models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-bench=$root/tests/scan/scan_shift_tb.sv
+bench=${SCAN_SHIFT_BENCH:-$root/tests/scan/scan_shift_tb.sv}
 gates=$root/tests/scan/clock_gate_cells.v
 
 for input in "$netlist" "$chains" "$liberty" "${sram_models[@]}" "$bench" "$gates"; do
