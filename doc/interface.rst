@@ -497,9 +497,11 @@ While a domain is in reset, no interface behind it accepts a transfer:
   framed from ``pN_frame``, because the copy counts as loaded from the next edge
   on. A word that starts there is accepted if ``pN_frame`` is 1 in that pair, and
   is otherwise discarded uncounted. When ``pN_frame`` is 1 there and the next word
-  starts at the fifth edge, that word ends the one begun at the fourth with one
-  framing error. Under map 5 every word whose first beat pair is captured at the
-  fifth edge or later is accepted;
+  starts at the fifth edge, that word ends the one begun at the fourth, which is
+  discarded. Whether it counts as a framing error is not specified, since the
+  elastic buffer takes no entry for a few cycles after a port reset. Under map 5
+  every word whose first beat pair is captured at the fifth edge or later is
+  accepted;
 * while the ring is in reset, ``cfg_shift``, ``cfg_capture`` and ``cfg_update``
   are ignored and ``cfg_out`` is 0.
 

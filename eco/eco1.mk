@@ -140,7 +140,8 @@ ECO_VIEW_DIR := $(ECO_WORK)/views
 eco-views: $(ECO_PNR)/7_final.gds
 	$(call write_views,$(ECO_PNR),7_final,$(ECO_VIEW_DIR),$(ECO_WORK)/views_work)
 
-eco-check-views: views
+eco-check-views:
+	test -s $(VIEW_DIR)/palila_rdm.lef || { echo "eco-check-views: no release 1.1 abstract, run make views first"; exit 1; }
 	cmp $(VIEW_DIR)/palila_rdm.lef $(ECO_VIEW_DIR)/palila_rdm.lef
 	scripts/check_views.sh --views $(ECO_VIEW_DIR) --out $(ECO_WORK)/views_check --def $(ECO_PNR)/7_final.def
 

@@ -16,8 +16,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # and one inverter per source for the parity term, 17 cells and 17 nets. The 29 existing nets whose pins
 # change, with the 17 new ones, are 46 nets to route. Allowed on top: 10 hold delay cells with their
 # 20 nets, and 10 antenna diodes on their nets. The detailed router rips up and reroutes the nets that share
-# its windows with new wires: a first pass of the steps rerouted 455 nets for the 46, so each net to route
-# is allowed ten rerouted nets in all.
+# its windows with new wires: the trial passes of the steps rerouted 455 and 457 nets for the 46, so each
+# net to route is allowed ten rerouted nets in all.
 [[goal]]
 figure = "cells_added"
 max = 37
