@@ -10,6 +10,26 @@ run 015 (whose layout is byte for byte run 014's, where the clock and path repor
 were made), and figures that involve the SRAMs rest on the kit's Liberty views of
 RM_IHPSG13_1P_512x32_c2_bm_bist.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on release 1.1's layout (Palila-RDM plan, ECO 1). For the chip
+it changes two things at the ports. Bit 35 of ``out_data`` is the odd parity (XNOR)
+of bits 34 to 0, where release 1.1 gave the even parity, so the serializer's
+receiver must check odd parity. ``out_data`` is all zeros while ``out_valid`` is 0,
+which has even parity and is never a valid word. Lane map 5 moves the frame strobe
+of a port to its spare lane, for a link whose frame lane has failed; the
+transmitter must move the strobe before the map is set (Palila-RDM interface,
+Framing).
+
+The outline, pins, LEF abstract, supply pins, clock trees and the placement of
+every cell of release 1.1 are unchanged, and the ECO's new cells lie in rows that
+release 1.1 filled with filler cells. ``make eco-views`` writes release 1.2's views
+into ``build/eco1/views``, with the same files as below, and ``make
+eco-check-views`` checks them in the same way and requires the LEF abstract to
+equal release 1.1's. The figures below are release 1.1's unless a figure of
+release 1.2 is given beside them; the ECO moved no slack by more than 3 ps.
+
 Views
 -----
 

@@ -277,6 +277,69 @@ release layout every one of them failed as it should, for instance::
     FAIL 117090.0 ns: scan chain 0: 727 of 1495 bits differ, the output is the input delayed by 1430 cycles, the chain list says 1431
     FAIL 17.7 ns: in reset: hit_ready 0, out_valid 0, cfg_out x, scan_out 00000000
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2's bench and reference model are release 1.1's with the patch
+``eco/bench.patch``, which ``make eco-src`` applies to a copy. It was written from
+the interface document as edited for release 1.2. The model's output word carries
+odd parity, and a monitor holds ``out_data`` at zero in every idle cycle and in a
+core reset from its first ``clk`` edge, in every run. Every remap phase writes 7
+for no remap, and the ``ring`` run, which writes map 5, sends the frame on the pin
+and on the spare lane. Sign-off allows twelve runs, so each new test follows an
+existing one in the same run, from all resets low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What the new test covers
+   * - ``lanes,spare_rate``
+     - map 5 on every port at full rate with 5% bit errors and the hit bus, the
+       frame on the spare lane and the pin stuck at 0 and then at 1, with a core
+       reset; every word delivered, no framing error, exact parity counts; then
+       map 6 with the frame on the pin and random spare data
+   * - ``sweep_ring,map_change``
+     - 16 updates from 7 to 5 and back, each landing at a different point of
+       port 0's word, with the pin stuck at 0 and at 1; the scoreboard follows
+       every pair at which an update can take effect and accepts exactly one of
+       those outcomes; then updates between (disabled, 7) and (enabled, 5) with
+       the framing counters read after each, which catches a frame source that
+       lags one cycle
+   * - ``resets,spare_reset``
+     - port resets with map 5 and random spare data until the first word, which
+       starts at edge 4, 5 or 6 with the pin stuck at 0 and at 1 (lost at edge 4
+       with the pin at 0, delivered otherwise); ring and port resets together with
+       map 5 left in the copies, which must read the pin until the ring loads 7
+
+On the patched RTL the twelve runs pass, with 100% of lines (336) and branches
+(133), 30 of 30 mutants (29 by the bench alone, the counter limit by the extra
+bench) and 20 of 20 control mutants on the first draw; seeds 2 and 3 gave 29 and
+19, and 29 and 18, as release 1.1's bench did. Every run fails on release 1.1's RTL
+(output parity), and ``spare_rate``, ``map_change`` and ``spare_reset`` fail with
+lost words on release 1.1's RTL with only the new parity. A copy of the RTL whose
+frame ignores the loaded flag fails ``spare_reset`` on every port at edge 4 with
+the pin at 0. The idle check cannot fail on release 1.1, which already drives
+zeros; it failed on two edited mergers, one holding ``out_data`` while idle and one
+holding it in reset.
+
+``spare_reset`` first failed on the patched RTL: the word at the fourth edge was
+lost, and later a framing error at the fifth edge went uncounted. Both are release
+1.1's reset behaviour under the new frame source, and the specification now states
+the first and leaves the second open. Known weaknesses of the new tests:
+
+* The bench cannot see at which pair a copy change took effect, so coverage of
+  the four pair positions rests on the sweep of update times.
+* In ``map_change`` the framing count is checked as a total over the 16 changes.
+* Framing errors in the first 1 us after a port reset may be counted or not, as in
+  release 1.1's bench, which is looser than the specification for map 5.
+* With two updates less than 1 us apart the scoreboard falls back to release
+  1.1's rule.
+
+The ECO's scan shift simulation uses release 1.1's scan bench with odd output
+parity (``eco/scan_shift.patch``); release 1.1's bench refused the ECO netlist's
+words (15 errors) while every chain shifted.
+
 Known limits
 ------------
 
