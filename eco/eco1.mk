@@ -52,7 +52,7 @@ eco-synth: $(ECO_NETLIST)
 
 # ECO steps on release 1.1's final database, each saving its own
 define eco_step
-$(ECO_PNR)/$(1).stamp: $(2) FORCE
+$(ECO_PNR)/$(1).stamp: $(2) $(4) FORCE
 	$(STAMP) $$@ $(2) eco/$(3).tcl eco/common.tcl flow/scripts/load.tcl $(4)
 
 $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).stamp
