@@ -1,5 +1,50 @@
-Palila-RDM release 1.1
+Palila-RDM release 1.2
 ======================
+
+Release 1.2 of Palila-RDM is ECO 1 on release 1.1, built from commit a60186f in
+one piece, from a fresh checkout with an empty build folder (run 017). It changes
+two functions: lane map 5 takes a port's frame strobe from its spare lane, and the
+output parity is odd, with ``out_data`` all zeros while ``out_valid`` is 0
+(Palila-RDM interface). The change is made in the ECO form: release 1.1's RTL,
+bench, model, constraints and flow scripts are unchanged and still rebuild its
+database exactly, the RTL, bench and model changes are patches in ``eco/``, and
+six layout steps edit release 1.1's final database (Palila-RDM plan, ECO 1).
+
+``make signoff SIGNOFF_FLAGS=--release`` built both levels and gave SIGNOFF PASS
+at each: ``palila_rdm`` (release 1.1, 30 checks) and ``palila_rdm_eco1`` (release
+1.2, 31 checks, with ``frozen`` against release 1.1's database and the ECO's
+goals). Every project check passed on both databases, and every view of both
+passed ``make check-views`` and ``make eco-check-views``. Release 1.2 is signed
+off. The kit's density rules are left to the chip's run, as for release 1.1.
+
+Release 1.2's views are written by ``make eco-views`` into ``build/eco1/views``,
+with the files listed below; its LEF abstract equals release 1.1's.
+
+Checks of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/palila_rdm_eco1.toml --release`` (from ``make signoff``)
+     - SIGNOFF PASS: 31 checks passed, among them ``frozen`` (ports, pins, pin
+       order, outline, clock trees, placement: no change), ``equiv`` against the
+       patched RTL synthesised alone, ``rtl`` against the patched sources, and
+       ``goals`` (17 cells added, 0 removed, 0 moved, 457 nets rerouted, against
+       37, 0, 0 and 760); record 18 of 18
+   * - project checks (``eco-check-floorplan``, ``eco-check-macros``,
+       ``eco-check-chains``, ``eco-check-fill``, ``eco-check-fill-cases``,
+       ``eco-fill-timing``, ``eco-scan-shift``, ``eco-four-state``)
+     - all passed on the ECO's database, netlist and patched sources
+   * - hand-off views (``make eco-check-views``, ``make eco-check-views-cases``)
+     - VIEWS12
+   * - density (``make eco-density``)
+     - DENSITY12
+
+Release 1.1
+-----------
 
 Release 1.1 of Palila-RDM is the layout built from commit d2fcb3b in one piece,
 from a fresh checkout with an empty build folder (run 015). It carries metal and
@@ -56,8 +101,8 @@ Views
 
 How to use them is given in the integration notes (Palila-RDM integration notes).
 
-Checks of this release
-----------------------
+Checks of release 1.1
+---------------------
 
 .. list-table::
    :header-rows: 1

@@ -180,3 +180,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 924,277
+   * - :doc:`016 <016_eco1>`
+     - a5b4839 to 9c328fd
+     - ECO 1 passes on release 1.1's database, to a trial sign-off under the release bars
+     - +0.676
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 924,475
