@@ -28,7 +28,9 @@ release 1.1 filled with filler cells. ``make eco-views`` writes release 1.2's vi
 into ``build/eco1/views``, with the same files as below, and ``make
 eco-check-views`` checks them in the same way and requires the LEF abstract to
 equal release 1.1's. The figures below are release 1.1's unless a figure of
-release 1.2 is given beside them; the ECO moved no slack by more than 3 ps.
+release 1.2 is given beside them. In run 017 the ECO moved no group's worst slack
+by more than 3 ps, its views passed the same checks with the same largest
+differences, and its densities are within 0.1 point of release 1.1's.
 
 Views
 -----

@@ -523,4 +523,6 @@ lengthens a path of ``clk`` that is not among its worst, so the ECO keeps releas
 holds the same limits, a ``[frozen]`` table against release 1.1's database (ports,
 pins and their order, outline, clock trees, and the placement of every existing
 cell) and goals on the cells added, removed and moved and on the nets rerouted,
-set from the edit list before the steps ran.
+set from the edit list before the steps ran. In the release build (run 017) the
+ECO added the 17 cells and two antenna diodes, removed and moved none, needed no
+hold delay cell, and rerouted 457 nets for the 46 it had to route.

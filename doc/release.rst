@@ -39,9 +39,13 @@ Checks of release 1.2
        ``eco-fill-timing``, ``eco-scan-shift``, ``eco-four-state``)
      - all passed on the ECO's database, netlist and patched sources
    * - hand-off views (``make eco-check-views``, ``make eco-check-views-cases``)
-     - VIEWS12
+     - 26 views; 592 functional and 597 shift arcs per corner within the
+       tolerance (largest difference 1.5 ps at slow); the LEF abstract equal to
+       release 1.1's; every edited view refused
    * - density (``make eco-density``)
-     - DENSITY12
+     - every layer that the block owns within the kit's global and window limits
+       (Activ 35.87%, Metal2 35.28%, the lowest two); TopMetal2 at 0%, left with
+       TM2.c to the chip's run
 
 Release 1.1
 -----------

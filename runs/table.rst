@@ -189,3 +189,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 924,475
+   * - :doc:`017 <017_release_build>`
+     - a60186f
+     - release 1.2 from an empty folder: release 1.1 and ECO 1, both signed off
+     - +0.676
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 924,475

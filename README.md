@@ -51,14 +51,14 @@ source column names another run.
 | Static IR drop | 3% per rail | 0.10% (1.16 mV), fed at the TopMetal1 straps | 0.10% | sign-off `ir` |
 | Power on the workload | | 26.4 mW at typical, of which 10.7 mW in the clock trees | 26.4 mW | sign-off `power` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | sign-off `drc`, `lvs`, `antenna` |
-| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%, every 800 um window within limits; TopMetal2 0%, the chip's layer | DENSITY12 | `make density`, `make eco-density` |
+| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%, every 800 um window within limits; TopMetal2 0%, the chip's layer | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%, every 800 um window within limits; TopMetal2 0% | `make density`, `make eco-density` |
 | Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 by the own bench | 100%, 100%; 29 of 30, 20 of 20 | sign-off `coverage`, `mutants`; doc/verification.rst |
 | Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | `make check-chains-final`, `make scan-shift`, `make eco-scan-shift` |
 | No 512x64 macro | none in netlist, DEF, GDS | link of a 512x64 instance fails; none in netlist, DEF, GDS | none | `make test-checks`, `make check-macros-final`, `make eco-check-macros` |
 | Clock slew at typical | 150 ps at register clock pins | 85 ps | 85 ps | sign-off `clocks` |
 | clk skew at slow | | 0.28 ns (0.72 ns with the builder's tree alone, run 010) | clock trees unchanged (`frozen`) | sign-off `clocks`, `make reports` (run 014, same layout) |
 | TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included, so TM2.bR is met by construction | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders | every model arc within a tolerance of 2.9 ps (slow) summed from stated sources; largest difference 1.5 ps; LEF, pins and GDS as the layout | VIEWS12 | `make check-views`, `make eco-check-views` |
+| Hand-off views | GDS, LEF, timing model, pin orders | every model arc within a tolerance of 2.9 ps (slow) summed from stated sources; largest difference 1.5 ps; LEF, pins and GDS as the layout | the same tolerances, largest difference 1.5 ps; LEF equal to release 1.1's | `make check-views`, `make eco-check-views` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
