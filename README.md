@@ -24,6 +24,17 @@ counters. The block is one flat level on IHP SG13G2.
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
 
+**The main line is on its way to release 3.0 and is not a release.** Release 3.0
+is release 2.0's design in the next tracker chip's slot of 1,880 x 1,175 um
+(2,209,000 um2, 21.6% less than release 2.0's die): the same RTL, function,
+clocks, modes, constraints, scan structure, pin order, pin sides and supply pin
+scheme, with a new floorplan, power grid, placement, clock trees, routing and
+fill. The specification's limits for it are in `signoff/palila_rdm.limits.toml`
+(die in the slot, at most 12.0 mW on the workload run and 4.8 mW in the clock
+trees, clock-pin slew at most 135 ps at typical), and what the main line does
+not meet yet stands in `signoff/pending`. Release 2.0 is commit f4029a4 and is
+rebuilt from it.
+
 **Release 2.0, commit f4029a4, signed off.** Release 2.0 has release 1.2's function and port
 timing in a new layout that is a drop-in for release 1.2: the outline, pins and
 their order, supply pins, power grid, macro places, LEF abstract and the latency
