@@ -232,13 +232,15 @@ endef
 views: $(PNR_DIR)/6_final.gds
 	$(call write_views,$(PNR_DIR),6_final,$(VIEW_DIR),$(VIEW_WORK))
 
-# the abstract must equal release 1.2's, byte for byte below the reference's first line; where it is missing or
-# older than the GDS, every view is written again, since the abstract comes from the slow functional session
+# where the abstract is missing or older than the GDS, every view is written again, since the abstract comes
+# from the slow functional session
 $(VIEW_DIR)/palila_rdm.lef: $(PNR_DIR)/6_final.gds
 	$(call write_views,$(PNR_DIR),6_final,$(VIEW_DIR),$(VIEW_WORK))
 
+# the abstract's pins against release 2.0's and its size against the slot in flow/outline.tcl. Release 2.0's
+# abstract is release 1.2's below the reference's first line.
 check-lef: $(VIEW_DIR)/palila_rdm.lef
-	scripts/check_lef.sh $< flow/reference/palila_rdm_r12.lef
+	scripts/check_lef.sh $< flow/reference/palila_rdm_r12.lef flow/outline.tcl
 
 # clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
 # on the final database and the extraction of its corner

@@ -1,30 +1,26 @@
 #!/usr/bin/env bash
-# usage: scripts/check_lef.sh LEF [REFERENCE], by default flow/reference/palila_rdm_r12.lef
+# usage: scripts/check_lef.sh LEF [REFERENCE [OUTLINE]]
 set -uo pipefail
-cd "$(dirname "$0")/.."
+if [ $# -lt 1 ] || [ $# -gt 3 ]; then
+    echo "usage: $0 LEF [REFERENCE [OUTLINE]]" >&2
+    exit 2
+fi
 
-lef=$1
-reference=${2:-flow/reference/palila_rdm_r12.lef}
+lef=$(realpath -m "$1")
+root=$(dirname "$0")/..
+# release 2.0's abstract is byte for byte release 1.2's below the reference's first line, so the reference
+# gives release 2.0's pins
+reference=$(realpath -m "${2:-$root/flow/reference/palila_rdm_r12.lef}")
+outline=$(realpath -m "${3:-$root/flow/outline.tcl}")
+cd "$root"
 
-fail() {
-    echo "FAIL lef_reference  $*"
+# the pin check must finish with its summary line, or it counts as failed
+log=$(mktemp)
+trap 'rm -f "$log"' EXIT
+tclsh scripts/check_lef.tcl "$lef" "$reference" "$outline" > "$log" 2>&1
+code=$?
+cat "$log"
+if [ "$code" -ne 0 ] || ! grep -q "^check_lef: all passed$" "$log"; then
+    grep -q "^FAIL " "$log" || echo "FAIL lef_reference check stopped ($code) before its summary"
     exit 1
-}
-
-[ -s "$lef" ] || fail "$lef missing or empty"
-[ -s "$reference" ] || fail "reference $reference missing or empty"
-
-# the reference's first line names its release and commit, and is the one line left out of the comparison
-header=$(head -n 1 "$reference")
-if [[ ! $header =~ ^#\ release\ ([0-9.]+)\'s\ LEF\ abstract,\ written\ by\ .*\ at\ commit\ ([0-9a-f]{7,40}) ]]; then
-    fail "$(basename "$reference"): no release and commit in the first line"
 fi
-release=${BASH_REMATCH[1]}
-commit=${BASH_REMATCH[2]}
-
-if ! tail -n +2 "$reference" | cmp -s - "$lef"; then
-    lines=$(tail -n +2 "$reference" | diff - "$lef" | grep -c '^[<>]')
-    first=$(tail -n +2 "$reference" | diff - "$lef" | grep -m1 '^[0-9]')
-    fail "$(basename "$lef") differs from release $release's abstract in $lines lines, first at $first: $(tail -n +2 "$reference" | diff - "$lef" | grep -m2 '^[<>]' | tr -s ' ' | paste -sd ' ')"
-fi
-echo "ok   lef_reference  $(basename "$lef") equals release $release's abstract (commit $commit), $(wc -l < "$lef") lines"
