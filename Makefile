@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
-	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-clock-latency check-views-cases check-sim-cases reports signoff \
+	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-lef-cases check-clock-latency check-views-cases check-sim-cases reports signoff \
 	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases FORCE
 
 all: place
@@ -241,6 +241,11 @@ $(VIEW_DIR)/palila_rdm.lef: $(PNR_DIR)/6_final.gds
 # abstract is release 1.2's below the reference's first line.
 check-lef: $(VIEW_DIR)/palila_rdm.lef
 	scripts/check_lef.sh $< flow/reference/palila_rdm_r12.lef flow/outline.tcl
+
+# the LEF check passing release 2.0's abstract moved into the slot, and refusing two swapped pins, a pin on the
+# wrong edge, a wrong size, a missing pin, a supply on the wrong layer and unread inputs
+check-lef-cases:
+	tests/cases/lef/run.sh build/tests/lef
 
 # clock insertion delay and skew at every corner in both modes, and the worst paths of each group,
 # on the final database and the extraction of its corner
