@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
-	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-lef-cases check-clock-latency check-views-cases check-sim-cases reports signoff \
+	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-lef-cases check-clock-latency check-sram-clock check-views-cases check-sim-cases reports signoff \
 	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases FORCE
 
 all: place
@@ -272,16 +272,23 @@ reports: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl scripts/worst_paths.tcl
 	done
 	grep -h "^clk" $(REPORT_DIR)/clock_*.csv | cut -d, -f1-7
 
-# clk's mean latency to its registers and SRAMs held to release 1.2's at slow and fast, since the chip's clock
-# tree is balanced against it; each functional report is made alone where the final database is newer
+# each functional clock report is made alone where the final database is newer
 $(REPORT_DIR)/clock_%_func.csv: $(PNR_DIR)/6_final.odb scripts/clock_report.tcl $(SDC_FUNC)
 	mkdir -p $(REPORT_DIR)
 	corner=$*; $(CORNER_SPEF); \
 	CORNER=$$corner MODE=func DATABASE=$< SPEF=$$spef REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \
 		> $(REPORT_DIR)/clock_$*_func.log 2>&1 || { tail -5 $(REPORT_DIR)/clock_$*_func.log; exit 1; }
 
+# clk's mean latency to its registers and SRAMs against release 1.2's at slow and fast, which release 2.0 had to
+# meet because the chip's clock tree was balanced against it. It stays for comparisons with release 2.0 and is
+# not part of make signoff.
 check-clock-latency: $(REPORT_DIR)/clock_slow_func.csv $(REPORT_DIR)/clock_fast_func.csv
 	python3 scripts/check_clock_latency.py $(REPORT_DIR)
+
+# the bank data registers' clock against their SRAMs' at slow, held to flow/reference/sram_clock_target.csv
+# because the SRAM read path is the tightest of the block
+check-sram-clock: $(REPORT_DIR)/clock_slow_func.csv
+	python3 scripts/check_sram_clock.py $(REPORT_DIR)
 
 # clock and total power of the tree and global-route databases on a recorded workload activity, by sign-off's
 # groups, to judge a tree before it is routed; ACTIVITY is a sign-off run's per-pin activity of the same netlist
@@ -335,7 +342,7 @@ SIGNOFF_FLAGS ?=
 # the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing \
-	test-checks scan-shift four-state check-lef check-clock-latency
+	test-checks scan-shift four-state check-lef check-sram-clock
 
 scan-shift: $(PNR_DIR)/6_final.odb
 	scripts/scan_shift_sim.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_4_stitch_chains.txt build/checks/scan_shift

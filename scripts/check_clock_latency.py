@@ -1,12 +1,11 @@
-# usage: python3 scripts/check_clock_latency.py REPORT_DIR [REFERENCE [SRAM_TARGET]], on the clock_CORNER_MODE.csv
-# files of scripts/clock_report.tcl; REFERENCE is flow/reference/clock_latency_r12.csv and SRAM_TARGET
-# flow/reference/sram_clock_target.csv unless given
+# usage: python3 scripts/check_clock_latency.py REPORT_DIR [REFERENCE], on the clock_CORNER_MODE.csv files of
+# scripts/clock_report.tcl; REFERENCE is flow/reference/clock_latency_r12.csv unless given
 import csv
 import os
 import sys
 
-if len(sys.argv) not in (2, 3, 4):
-    sys.exit("usage: check_clock_latency.py REPORT_DIR [REFERENCE [SRAM_TARGET]]")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: check_clock_latency.py REPORT_DIR [REFERENCE]")
 report_dir = sys.argv[1]
 reference = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(__file__), "..", "flow", "reference", "clock_latency_r12.csv")
 
@@ -43,33 +42,6 @@ for corner, mode, clock, kind, mean, tolerance in targets:
     within = abs(difference) <= tolerance + 5e-4
     print(f"{'ok  ' if within else 'FAIL'} {name}: mean {measured:.3f} ns over {sinks} sinks, release 1.2 {mean:.3f} ns, "
           f"difference {difference:+.3f} ns, limit {tolerance:.3f} ns")
-    failed += not within
-
-sram_target = sys.argv[3] if len(sys.argv) == 4 else os.path.join(os.path.dirname(__file__), "..", "flow", "reference", "sram_clock_target.csv")
-try:
-    skews = [(row["corner"], row["mode"], row["clock"], row["later"], row["earlier"], float(row["min_difference"])) for row in rows(sram_target)]
-except (OSError, KeyError, TypeError, ValueError) as error:
-    skews = []
-    print(f"FAIL sram_clock: target {sram_target} missing or unread ({error})")
-    failed += 1
-for corner, mode, clock, later, earlier, least in skews:
-    name = f"{clock} {later} against {earlier} {corner} {mode}"
-    path = os.path.join(report_dir, f"clock_{corner}_{mode}.csv")
-    try:
-        means = {}
-        for kind in (later, earlier):
-            found = [row for row in rows(path) if row.get("clock") == clock and row.get("sink_kind") == kind]
-            if len(found) != 1:
-                raise ValueError(f"{len(found)} rows {clock},{kind}")
-            means[kind] = float(found[0]["mean"])
-    except (OSError, KeyError, TypeError, ValueError) as error:
-        print(f"FAIL {name}: {path} missing or unread ({error})")
-        failed += 1
-        continue
-    difference = means[later] - means[earlier]
-    within = difference >= least - 5e-4
-    print(f"{'ok  ' if within else 'FAIL'} {name}: {means[later]:.3f} - {means[earlier]:.3f} = {difference:+.3f} ns, "
-          f"at least {least:+.3f} ns")
     failed += not within
 
 print("check_clock_latency: " + (f"{failed} failed" if failed else "all passed"))

@@ -1,21 +1,25 @@
 #!/usr/bin/env bash
-# usage: tests/cases/clock_latency/run.sh WORK
+# usage: tests/cases/clock_latency/run.sh WORK [GOOD_REPORTS], GOOD_REPORTS being a folder of make reports that
+# both checks must pass
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/clock_latency
 work=$(realpath -m "$1")
+good=${2:-}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
 failed=0
 
-# the latency check must fail, and say why in every line given
+# the check must end as expected, and say why in every line given
 expect() {
-    local name=$1 folder=$2 reference=$3
-    shift 3
-    if python3 scripts/check_clock_latency.py "$folder" $reference > "$work/$name.log" 2>&1; then
-        echo "FAIL $name: check_clock_latency passed on a bad input"
+    local name=$1 outcome=$2 script=$3 folder=$4 reference=$5
+    shift 5
+    python3 scripts/$script "$folder" $reference > "$work/$name.log" 2>&1
+    local code=$?
+    if { [ "$outcome" = pass ] && [ "$code" -ne 0 ]; } || { [ "$outcome" = fail ] && [ "$code" -eq 0 ]; }; then
+        echo "FAIL $name: $script exit $code, expected to $outcome, see $work/$name.log"
         failed=$((failed + 1))
         return
     fi
@@ -27,22 +31,38 @@ expect() {
             return
         fi
     done
-    echo "ok   $name: $(grep -E "^FAIL" "$work/$name.log" | paste -sd '|' | sed 's/|/ | /g')"
+    echo "ok   $name: $(grep -E "^(FAIL|check_)" "$work/$name.log" | paste -sd '|' | sed 's/|/ | /g')"
     passed=$((passed + 1))
 }
 
-# a clk tree 0.139 ns short at slow, the fast row gone, the fast report gone, and no reference
-expect latency_short_tree $cases/short_tree "" \
+# latency against release 1.2: a clk tree 0.139 ns short at slow, the fast row gone, the fast report gone,
+# and no reference
+expect latency_short_tree fail check_clock_latency.py $cases/short_tree "" \
     "^FAIL clk all slow func: mean 2\.480 ns .* difference -0\.139 ns" "^ok   clk all fast func: mean 1\.101 ns"
-expect latency_missing_row $cases/missing_row "" "^FAIL clk all fast func: .* missing or unread \(0 rows clk,all\)"
-expect latency_missing_file $cases/missing_file "" "^FAIL clk all fast func: .*clock_fast_func\.csv missing or unread"
-expect latency_no_reference $cases/short_tree "$work/none.csv" "^FAIL clock_latency: reference .*none\.csv missing or unread"
+expect latency_missing_row fail check_clock_latency.py $cases/missing_row "" \
+    "^FAIL clk all fast func: .* missing or unread \(0 rows clk,all\)"
+expect latency_missing_file fail check_clock_latency.py $cases/missing_file "" \
+    "^FAIL clk all fast func: .*clock_fast_func\.csv missing or unread"
+expect latency_no_reference fail check_clock_latency.py $cases/short_tree "$work/none.csv" \
+    "^FAIL clock_latency: reference .*none\.csv missing or unread"
 
-# the bank data registers clocked 0.121 ns before the SRAMs at slow, and no SRAM target
-expect sram_clock_late $cases/sram_late "" "^FAIL clk bank_data against sram slow func: 2\.521 - 2\.642 = -0\.121 ns" \
-    "^ok   clk all slow func"
-expect sram_clock_no_target $cases/sram_late "flow/reference/clock_latency_r12.csv $work/none.csv" \
+# SRAM target: the bank data registers clocked 0.121 ns before the SRAMs at slow, a report without
+# the bank data row, and no target
+expect sram_clock_late fail check_sram_clock.py $cases/sram_late "" \
+    "^FAIL clk bank_data against sram slow func: 2\.521 - 2\.642 = -0\.121 ns"
+expect sram_clock_missing_row fail check_sram_clock.py $cases/short_tree "" \
+    "^FAIL clk bank_data against sram slow func: .* missing or unread \(0 rows clk,bank_data\)"
+expect sram_clock_no_target fail check_sram_clock.py $cases/sram_late "$work/none.csv" \
     "^FAIL sram_clock: target .*none\.csv missing or unread"
+
+if [ -n "$good" ]; then
+    expect latency_good pass check_clock_latency.py "$good" "" "^ok   clk all slow func" "^ok   clk all fast func" \
+        "^check_clock_latency: all passed$"
+    expect sram_clock_good pass check_sram_clock.py "$good" "" "^ok   clk bank_data against sram slow func" \
+        "^check_sram_clock: all passed$"
+else
+    echo "     no good reports given, bad inputs only"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
