@@ -608,7 +608,7 @@ started, on the requirements and the plan only, by a reviewer with no part in it
      - The tree stage makes up ``clk``'s mean latency at the root to release
        1.2's, where common-path pessimism removal takes its variation out.
      - ``make check-clock-latency`` (within 0.1 ns of 2.619 ns at slow and 1.101
-       ns at fast), run by ``make signoff``, and its bad inputs
+       ns at fast), run by release 2.0's ``make signoff``, and its bad inputs
    * - R2-3
      - A gate adds about 0.4 ns to its registers' clock at slow, and its enable
        must meet setup at an earlier clock pin; on the merge and grant stage that

@@ -17,8 +17,9 @@ Release 2.0
 
 Release 2.0 (Palila-RDM release 2.0, run 020) is a new layout of release 1.2's
 function with the same outline, pins and pin order, supply pins and power grid,
-the same bank places and orientations and the same LEF abstract, which ``make
-check-lef`` holds byte for byte to release 1.2's. Nothing changes at the ports.
+the same bank places and orientations and the same LEF abstract, which release
+2.0's ``make check-lef`` held byte for byte to release 1.2's. Nothing changes at
+the ports.
 For the chip it differs from release 1.2 in the following ways:
 
 * Power on the workload run at typical is 11.12 mW (release 1.2: 26.43 mW), 4.35

@@ -893,8 +893,10 @@ The tree stage (``flow/scripts/cts.tcl`` with the procedures of
    it. At this stage, with placement parasitics, release 1.2's tree reads 2.684 ns
    at slow and 1.241 ns at fast, against 2.619 and 1.101 ns once routed and
    extracted, so those are the stage's targets. ``make check-clock-latency`` holds
-   the final layout to within 0.1 ns of 2.619 and 1.101 ns, and ``make signoff``
-   runs it.
+   the final layout to within 0.1 ns of 2.619 and 1.101 ns. Release 2.0's ``make
+   signoff`` ran it. From release 3.0 on it is run only for comparisons, and ``make
+   signoff`` runs ``make check-sram-clock``, which holds the bank data registers'
+   clock against the SRAMs' at slow.
 
 The port clocks and ``cfg_clk`` get the same builder settings and leaf sizing.
 Their trees are not padded, as in release 1.2, and ``cfg_clk`` is balanced with

@@ -86,7 +86,7 @@ source column names another run.
 | Power on the workload run, typical | at most 19.0 mW | 26.43 mW | 11.12 mW | sign-off `power`, goal `power_mw` |
 | Power in the clock trees | at most 6.0 mW | 10.71 mW | 4.35 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
 | `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | `make check-clock-latency` |
-| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | `make check-clock-latency` |
+| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | `make check-sram-clock` |
 | Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | bench `workload` |
 | Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
 | SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | bench and unit benches |
@@ -191,11 +191,13 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | testbench, mutants and coverage under sign-off, the deserializer proof and its bad inputs, the flow through scan stitching, the floorplan, macro and chain checks, the checks' own bad-input tests, and `signoff --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan, 512x64, chains, fill placement and its bad input, timing with fill, scan shift, four-state reset, the LEF abstract and the latency of `clk` against release 1.2's); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan, 512x64, chains, fill placement and its bad input, timing with fill, scan shift, four-state reset, the LEF abstract against release 2.0's pins and the slot, and the SRAM clock against the bank data registers); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/views` (doc/release.rst) |
 | `make check-views` | each view against the final layout and flat timing |
-| `make check-lef` | `build/views/palila_rdm.lef` against release 1.2's abstract in `flow/reference`, byte for byte |
-| `make check-clock-latency` | the mean latency of `clk` to registers and SRAMs within 0.1 ns of release 1.2's at slow and fast (`flow/reference/clock_latency_r12.csv`) |
+| `make check-lef` | `build/views/palila_rdm.lef` against release 2.0's pins, taken from `flow/reference/palila_rdm_r12.lef`, which release 2.0's abstract equals below the first line. The signal pins must keep their directions, uses, layers, edges and order along each edge, VDD and VSS their use and layer in any number and place, and SIZE must equal `die_width` by `die_height` of `flow/outline.tcl` |
+| `make check-lef-cases` | the LEF check on release 2.0's abstract moved into the 1,880 x 1,175 um slot, which must pass, and on copies with one fault each (two pins swapped, a pin on the wrong edge, a wrong size, a missing pin, a supply on the wrong layer, an unread line, no abstract, no die height), each of which must fail |
+| `make check-clock-latency` | the mean latency of `clk` to registers and SRAMs within 0.1 ns of release 1.2's at slow and fast (`flow/reference/clock_latency_r12.csv`), for comparisons with release 2.0; not part of `make signoff` |
+| `make check-sram-clock` | the mean clock arrival at the bank data registers against the SRAMs' at slow, no earlier than `flow/reference/sram_clock_target.csv` allows |
 | `make check-floorplan-cases` | the floorplan check on a bank moved 10 um and a Metal5 strap moved 2 um, each of which must fail; the check holds outline, banks, supply pins and the power grid to `flow/reference/floorplan_r12.txt` |
 | `make check-views-cases` | the view checks on edited copies of the views, each of which must fail |
 | `make check-sim-cases` | the scan shift and four-state simulations on their bad inputs, each of which must fail |
