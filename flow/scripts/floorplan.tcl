@@ -36,14 +36,18 @@ set macro [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
 
-# outline fixed at RTL freeze
+# outline of the slot
 source [file join [file dirname $::env(FLOW_SCRIPTS)] outline.tcl]
-set core_width [expr {$die_width - 2.0 * $margin_x}]
-set core_height [expr {$die_height - 2.0 * $margin_y}]
-foreach {name value step} [list margin_x $margin_x $site_width margin_y $margin_y $row_height \
-        core_width $core_width $site_width core_height $core_height $row_height] {
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+foreach {name value step} [list margin_x $margin_x $site_width margin_y $margin_y $row_height] {
     if {abs($value / $step - round($value / $step)) > 1e-6} {
         error [format "outline: %s %.3f um is not a whole number of %.3f um steps" $name $value $step]
+    }
+}
+foreach {name margin} [list east [expr {$die_width - $margin_x - $core_width}] north [expr {$die_height - $margin_y - $core_height}]] {
+    if {$margin < 20.0} {
+        error [format "outline: %.2f um %s of the core leaves no room for the ring" $margin $name]
     }
 }
 set cell_area 0.0
