@@ -161,13 +161,14 @@ picture: runs/layout.png runs/fill_detail.png
 
 place: $(PNR_DIR)/reports/timing.txt
 
-# project checks
+# project checks; the floorplan is held to flow/reference/floorplan_r30.txt
 check-floorplan: $(PNR_DIR)/3_3_dpl.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the floorplan check refuses a bank moved 10 um, a Metal5 strap moved 2 um, and a missing or unread reference
+# the floorplan check passes the placed database and refuses a bank moved 10 um, a TopMetal1 strap and a Metal5
+# strap moved 2 um, and a missing reference, one with an unread line and one without a record
 check-floorplan-cases: $(PNR_DIR)/3_3_dpl.odb
-	tests/cases/floorplan_r12/run.sh $< build/tests/floorplan_r12
+	tests/cases/floorplan/run.sh $< build/tests/floorplan
 
 check-macros: $(PNR_DIR)/3_3_dpl.odb
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/3_3_dpl.def

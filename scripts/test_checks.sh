@@ -69,13 +69,13 @@ else
     failed=$((failed + 1))
 fi
 
-# the floorplan check refuses a moved bank, a moved strap and a missing or unread reference of release 1.2
-if tests/cases/floorplan_r12/run.sh "$PNR_DIR/3_3_dpl.odb" "$work/floorplan_r12" > "$work/floorplan_r12.log" 2>&1; then
-    echo "ok   floorplan_r12_cases"
+# the floorplan check refuses a moved bank, moved TopMetal1 and Metal5 straps, and a missing, unread or short reference
+if tests/cases/floorplan/run.sh "$PNR_DIR/3_3_dpl.odb" "$work/floorplan" > "$work/floorplan.log" 2>&1; then
+    echo "ok   floorplan_cases"
     passed=$((passed + 1))
 else
-    echo "FAIL floorplan_r12_cases: see $work/floorplan_r12.log"
-    grep "^FAIL" "$work/floorplan_r12.log"
+    echo "FAIL floorplan_cases: see $work/floorplan.log"
+    grep "^FAIL" "$work/floorplan.log"
     failed=$((failed + 1))
 fi
 

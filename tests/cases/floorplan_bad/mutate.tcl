@@ -47,7 +47,7 @@ $flop setPlacementStatus PLACED
 
 write_db $::env(BAD_DB)
 
-# a starting netlist that has lost its standard cells, far below the starting utilization
+# a floorplan netlist that has lost its standard cells, far below the utilization of the reference
 set start [odb::dbDatabase_create]
 odb::read_db $start $::env(PNR_DIR)/2_2_floorplan.odb
 foreach inst [[[$start getChip] getBlock] getInsts] {
