@@ -227,9 +227,15 @@ check was seen to fail on the bad inputs kept in ``tests/cases``.
      - Bad inputs
    * - floorplan, pins and TopMetal2
      - ``make check-floorplan`` (placed), ``check-floorplan-final``
-     - utilization, keep-outs, pin sides and order, macro orientation and
-       layers, no shape on TopMetal2
-     - ``tests/cases/floorplan_bad``
+     - the release 3.0 floorplan in ``flow/reference/floorplan_r30.txt``,
+       typed from the plan's figures. Die, core and bank origins must match
+       exactly, the floorplan netlist's utilization within a point, and every
+       TopMetal1 strap must sit on its grid and be a supply pin. The check also
+       holds the channel, halos, centre-gap blockage, the Metal5 straps over
+       each bank, the ring, pin sides and order, scan flops, routing layers and
+       an empty TopMetal2.
+     - ``tests/cases/floorplan_bad``, ``tests/cases/floorplan`` (a moved bank,
+       moved TopMetal1 and Metal5 straps, a missing, unread or short reference)
    * - no 512x64 macro
      - ``make check-macros``, ``check-macros-final``
      - no 512x64 name in netlist, DEF and GDS, and an instance of it fails to link

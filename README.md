@@ -198,7 +198,7 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | `make check-lef-cases` | the LEF check on release 2.0's abstract moved into the 1,880 x 1,175 um slot, which must pass, and on copies with one fault each (two pins swapped, a pin on the wrong edge, a wrong size, a missing pin, a supply on the wrong layer, an unread line, no abstract, no die height), each of which must fail |
 | `make check-clock-latency` | the mean latency of `clk` to registers and SRAMs within 0.1 ns of release 1.2's at slow and fast (`flow/reference/clock_latency_r12.csv`), for comparisons with release 2.0; not part of `make signoff` |
 | `make check-sram-clock` | the mean clock arrival at the bank data registers against the SRAMs' at slow, no earlier than `flow/reference/sram_clock_target.csv` allows |
-| `make check-floorplan-cases` | the floorplan check on a bank moved 10 um and a Metal5 strap moved 2 um, each of which must fail; the check holds outline, banks, supply pins and the power grid to `flow/reference/floorplan_r12.txt` |
+| `make check-floorplan-cases` | the floorplan check on the placed database, which must pass, and on a bank moved 10 um, a TopMetal1 strap and a Metal5 strap moved 2 um, a missing reference, one with an unread line and one without a record, each of which must fail. The check holds the design to `flow/reference/floorplan_r30.txt`, the release 3.0 floorplan typed from the plan's figures |
 | `make check-views-cases` | the view checks on edited copies of the views, each of which must fail |
 | `make check-sim-cases` | the scan shift and four-state simulations on their bad inputs, each of which must fail |
 | `make deserializer-proof`, `make deserializer-proof-cases` | the deserializer's pair slots against release 1.2's shift register at the elastic buffer write, by k-induction (SBY, smtbmc with z3); the proof on a wrong slot load, an undecided depth, a missing `sby` and a missing design, each of which must fail |
