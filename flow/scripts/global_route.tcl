@@ -44,6 +44,30 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -end_incremental
 }
 
+# the repair can stall on an SRAM data or address pin, whose hold time at slow (0.77 ns) exceeds its register's
+# clock-to-output; a delay cell in front of each such pin mends it, and setup there has nanoseconds to spare
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && $pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {![llength $pins]} break
+    global_route -start_incremental
+    foreach pin $pins {
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name sram_hold_delay
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "grt: [llength $pins] delay cells in front of SRAM pins short of hold, round $round"
+}
+
 # antennas: diodes with a margin on the ratio, since detailed routes run longer than their guides
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
