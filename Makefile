@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	OBJECTS_DIR=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
+.PHONY: floorplan-trial ir-estimate cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
 	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-lef-cases check-clock-latency check-sram-clock check-views-cases check-sim-cases reports signoff \
 	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases FORCE
 
@@ -306,6 +306,24 @@ grt-power: $(PNR_DIR)/5_1_grt.odb
 	DATABASE=$< PARASITICS=global_routing ACTIVITY=$(ACTIVITY) REPORT=$(REPORT_DIR)/power_5_1_grt.txt \
 		$(OPENROAD) scripts/clock_power_estimate.tcl > $(REPORT_DIR)/power_5_1_grt.log 2>&1 || { tail -5 $(REPORT_DIR)/power_5_1_grt.log; exit 1; }
 	cat $(REPORT_DIR)/power_5_1_grt.txt
+
+# figures to judge a floorplan by at placement and at global route: band densities, pin-to-bank distances,
+# overflow by layer and region, and the congestion picture; then the static drop of the grid on the tree database
+floorplan-trial: $(PNR_DIR)/3_3_dpl.odb $(PNR_DIR)/5_1_grt.odb
+	mkdir -p $(REPORT_DIR)
+	DATABASE=$(PNR_DIR)/3_3_dpl.odb REPORT=$(REPORT_DIR)/floorplan_trial_dpl.txt \
+		openroad -no_init -python -exit scripts/floorplan_trial.py > $(REPORT_DIR)/floorplan_trial_dpl.log 2>&1 \
+		|| { tail -5 $(REPORT_DIR)/floorplan_trial_dpl.log; exit 1; }
+	DATABASE=$(PNR_DIR)/5_1_grt.odb REPORT=$(REPORT_DIR)/floorplan_trial_grt.txt PICTURE=$(REPORT_DIR)/congestion.png \
+		openroad -no_init -python -exit scripts/floorplan_trial.py > $(REPORT_DIR)/floorplan_trial_grt.log 2>&1 \
+		|| { tail -5 $(REPORT_DIR)/floorplan_trial_grt.log; exit 1; }
+	cat $(REPORT_DIR)/floorplan_trial_dpl.txt $(REPORT_DIR)/floorplan_trial_grt.txt
+
+ir-estimate: $(PNR_DIR)/4_1_cts.odb
+	mkdir -p $(REPORT_DIR)
+	DATABASE=$< REPORT=$(REPORT_DIR)/ir_estimate.txt $(OPENROAD) scripts/ir_estimate.tcl > $(REPORT_DIR)/ir_estimate.log 2>&1 \
+		|| { tail -5 $(REPORT_DIR)/ir_estimate.log; exit 1; }
+	cat $(REPORT_DIR)/ir_estimate.txt
 
 # sign-off's power of a layout by clock tree, unit and clock gate, with the ungated flops that load in few cycles.
 # The database and sign-off folder are read as they stand, so that no layout is built for it.
