@@ -398,3 +398,27 @@ proc remove_sram_padding {} {
         remove_buffers {*}$padding
     }
 }
+
+# any clock buffer whose loads see more than the slew limit, the balancing delay cells among them, goes up a
+# size at a time; a balancing buf_2 in front of a spread group of sinks otherwise sets the worst clock-pin slew
+proc limit_clock_slew {slew_limit} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    dict for {name value} [clock_tree_cells] {
+        set current [lindex $value 2]
+        if {[lsearch $sizes $current] < 0} continue
+        set inst [get_cells $name]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
+        foreach larger [lrange $sizes [expr {[lsearch $sizes $current] + 1}] end] {
+            set worst 0.0
+            foreach pin $loads {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {$worst <= $slew_limit} break
+            replace_cell $inst $larger
+            incr resized
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock buffers: $resized size steps up to bring clock pins within $slew_limit ns of slew"
+}

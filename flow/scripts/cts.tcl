@@ -55,8 +55,9 @@ split_clock_fanout 8
 remove_sram_padding
 estimate_parasitics -placement
 
-# leaves sized to their load: 0.2 ns of slew at slow keeps the register clock pins within 150 ps at typical
-size_clock_buffers 0.2
+# leaves sized to their load: 0.2 ns of slew at slow gave up to 145 ps at typical once routed (release 2.0, run 020),
+# so 0.16 ns aims at about 120 ps, under the 135 ps limit
+size_clock_buffers 0.16
 report_clock_buffers "cts sized"
 write_db $::env(PNR_DIR)/4_0_tree.odb
 
@@ -67,10 +68,9 @@ foreach clock {clk cfg_clk} {
 hold_bank_data_behind_sram 0.0 3
 detailed_placement
 estimate_parasitics -placement
-
-# clk's mean latency made up at the root to release 1.2's: its tree read 2.684 ns at slow and 1.241 ns at fast
-# here, with placement parasitics, and 2.619 and 1.101 ns once routed and extracted
-match_clock_latency clk 2.684 1.241
+limit_clock_slew 0.16
+detailed_placement
+estimate_parasitics -placement
 report_clock_buffers "cts balanced"
 report_stage "cts before repair"
 
