@@ -95,14 +95,23 @@ foreach {folder text} [list hole [string map [list $whole $ring] $lef] \
     }
 }
 
-# abstracts for the comparison with release 1.2's: hit_ready a track east of its place, and none at all
+# abstracts for the comparison with release 2.0's pins: hit_valid and hit_ready swapped in place, and none at all
 set lef [slurp $good/palila_rdm.lef]
-set ready {(PIN hit_ready\n(?:[^\n]*\n){4}\s+RECT\s+)([0-9.]+) 0 ([0-9.]+) }
-if {![regexp $ready $lef -> prefix left right]} {
-    error "no hit_ready rectangle in the abstract"
+set places {}
+foreach pin {hit_valid hit_ready} {
+    if {![regexp "PIN $pin\n(?:\[^\n\]*\n){4}\\s+RECT\\s+(\[0-9.\]+) 0 (\[0-9.\]+) " $lef -> left right]} {
+        error "no $pin rectangle in the abstract"
+    }
+    dict set places $pin [list $left $right]
+}
+set swapped $lef
+foreach {pin other} {hit_valid hit_ready hit_ready hit_valid} {
+    lassign [dict get $places $pin] left right
+    lassign [dict get $places $other] new_left new_right
+    set swapped [edit $swapped "(PIN $pin\n(?:\[^\n\]*\n){4}\\s+RECT\\s+)$left 0 $right " "\\1$new_left 0 $new_right " "$pin location"]
 }
 file mkdir $bad/moved_pin $bad/no_lef
-spit $bad/moved_pin/palila_rdm.lef [edit $lef $ready "\\1[format %.2f [expr {$left + 0.48}]] 0 [format %.2f [expr {$right + 0.48}]] " "hit_ready location"]
+spit $bad/moved_pin/palila_rdm.lef $swapped
 
 # pin orders: two hit bus pins swapped, the west edge on the wrong layer, the south edge complete
 foreach file {south links output_bus} {

@@ -71,7 +71,7 @@ expect views_lef_statement "$work/unstated.log" \
 
 command=(scripts/check_views.sh --views "$work/bad/moved_pin" --out "$work/moved_pin" --only reference)
 expect views_lef_reference "$work/moved_pin.log" \
-    "FAIL lef_reference +palila_rdm.lef differs from release 1\.2's abstract in 2 lines, first at [0-9]+c[0-9]+: < RECT [0-9. ]+; > RECT "
+    "FAIL lef_order .*order breaks on the south edge .*hit_(valid|ready)"
 
 command=(scripts/check_views.sh --views "$work/bad/no_lef" --out "$work/no_lef" --only reference)
 expect views_lef_missing "$work/no_lef.log" \
