@@ -901,3 +901,131 @@ The tree stage (``flow/scripts/cts.tcl`` with the procedures of
 The port clocks and ``cfg_clk`` get the same builder settings and leaf sizing.
 Their trees are not padded, as in release 1.2, and ``cfg_clk`` is balanced with
 ``clk``'s procedure.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's design in the next tracker chip's slot for the block,
+1,880 x 1,175 um (2,209,000 um2, 1.6:1, long side south), 21.6% less than release
+2.0's die. The RTL, the function, ``EB_DEPTH`` = 32, the clocks, modes,
+constraints and scan structure, the pin order files, the pin sides and layers
+and the supply pin scheme are release 2.0's. The floorplan, power grid,
+placement, clock trees, routing and fill are new. The block is a derivative, not a
+drop-in for release 2.0, which keeps its own views and is rebuilt from its commit.
+
+Size in the slot
+~~~~~~~~~~~~~~~~
+
+The core keeps release 1.0's west and south margins and is a whole number of sites
+(0.48 um) and rows (3.78 um). The slot gives 3,832.67 sites by 298.85 rows at those
+margins, so the core is 3,832 sites by 298 rows and the east and north margins,
+which hold the ring, are a little wider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 2.0
+   * - die
+     - 1,880.00 x 1,175.00 um, 2,209,000 um2
+     - 2,123.04 x 1,326.78 um, 2,816,807 um2
+   * - core
+     - 1,839.36 x 1,126.44 um, 2,071,929 um2, 3,832 sites by 298 rows
+     - 2,082.72 x 1,281.42 um, 2,668,839 um2
+   * - margins west, south, east, north
+     - 20.16, 22.68, 20.48, 25.88 um
+     - 20.16, 22.68, 20.16, 22.68 um
+   * - utilization at the floorplan
+     - 68.24% (776,059 um2 of cells with scan flops, 637,759 um2 of macros)
+     - 52.98%
+
+The slot replaces the rule that sized the outline from 53% starting utilization,
+for this derivative only. That rule set release 1.0's outline at RTL freeze and
+releases 1.0 to 2.0 keep it. In the slot the same netlist fills 68% of the core,
+and no accepted ``EB_DEPTH`` would bring it near 53% (depth 16 gives about 57%).
+Each run record of release 3.0 gives the utilization that it measures.
+
+Floorplan in the slot
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's arrangement still fits, with less room on every side:
+
+* the upper row (ports 1 and 2), two bank pairs of 853.44 um with a 20.16 um gap,
+  is 1,727.04 um wide and leaves 112.32 um of the core's width, 56.16 um on each
+  side;
+* the lower row, port 0's pair flush west and port 3's flush east, leaves a centre
+  gap of 132.48 um, 112.48 um between the halos;
+* with the 130 um channel the lower row's pin edge lies at y = 636.44 um, 614 um
+  above the core's south edge and 54.5% of the core height.
+
+The centre gap is below 150 um, so the arrangement was kept only after a trial
+global route showed the nets of ports 1 and 2 crossing the gap and the channel
+without overflow (run 022). The trial, with release 2.0's netlist and tree stage,
+gave the following at global route, beside release 2.0's release build (run 020):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slot, trial 1
+     - Release 2.0
+   * - overflow, any layer
+     - 0
+     - 0
+   * - centre gap, Metal2 to TopMetal1 usage, mean and highest gcell
+     - 48%, 74%
+     - 46%, 61%
+   * - channel, mean and highest gcell
+     - 61%, 87%
+     - 53%, 85%
+   * - south band, mean and highest gcell
+     - 61%, 93%
+     - 57%, 94%
+   * - cell density, south band and channel
+     - 64.6%, 61.5%
+     - 48.2%, 41.1%
+   * - half-perimeter of the bank nets, ports 0 to 3
+     - 9.6, 22.3, 20.9, 10.0 mm
+     - 14.3, 22.0, 21.2, 16.6 mm
+   * - setup at slow after placement, ``func`` and ``shift``
+     - +0.846 ns, +1.470 ns
+     - not measured at placement
+   * - setup at slow at global route, after repair
+     - +1.298 ns
+     - +1.296 ns
+
+The placer spreads the cells of ports 1 and 2 into the channel, so the south band
+reaches 65% and not the 70% that it would hold with every cell, and no band
+overflows. The shorter die brings the lower banks nearer their pins, which
+shortens the bank nets of ports 0 and 3 by a third. Nothing in the trial argued
+for a narrower channel or for moving the lower pairs, since each would trade the
+channel's margin for the south band's, and both are below 90% on average.
+Release 2.0's arrangement is therefore kept: every bank in R0 with its pins south,
+the 10 um halos and the soft blockage over the centre gap. The congestion picture
+of the kept floorplan is in run 022.
+
+The pins keep their order files, sides and layers. Each lower-row port's group is
+centred under its bank pair, and the other south groups (ports 1 and 2, the hit
+bus, ``clk`` and ``rst_n``, and the output bus) form one cluster centred on the
+south edge, below the centre gap through which ports 1 and 2 reach the channel.
+The west groups are centred on the band below the lower row. The integration
+notes give every pin's position.
+
+Power grid in the slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 2.0's scheme: Metal1 rails, Metal5 straps at a 12 um pitch
+over the banks' Metal4 supply pins, TopMetal1 straps that are the block's supply
+pins and a ring on Metal5 and TopMetal1, with nothing on TopMetal2. The TopMetal1
+pitch is set again for the slot. Release 2.0's grid at a 75.6 um pitch dropped
+0.07% (0.8 mV) in sign-off, against the 3% limit. The drop along the Metal1 rails
+between straps grows with the square of the pitch, so the IR limit alone would
+allow several hundred microns. The routing demand is what changed: the south band
+is a third denser, and every TopMetal1 strap takes a via stack through Metal2 to
+Metal5 at each rail it crosses. At twice the pitch, 151.2 um, half of those stacks
+go, and the trial global route found 1.6% more capacity and 26.9% against 27.3%
+usage before repair (run 022, trial 2). The project's estimate of the static drop
+(``make ir-estimate``, the tool's default activity, which is higher than the
+workload's) rose from 0.18% to 0.28%. Every bank still has at least two straps of
+each net across it, where its Metal5 straps join TopMetal1. The pitch is 151.2 um.
