@@ -195,15 +195,24 @@ mutants:
 early: $(PNR_DIR)/3_3_dpl.odb
 	signoff run signoff/palila_rdm.toml --early $(PNR_DIR)/3_3_dpl.odb
 
+# every unit bench runs, and a failure or a missing bench fails the target
 unit:
 	@shopt -s nullglob; scripts=(tests/unit/run*.sh); \
-	if [ $${#scripts[@]} -eq 0 ]; then echo "unit: no tests/unit/run*.sh"; fi; \
-	for script in "$${scripts[@]}"; do echo "== $$script"; bash $$script; done
+	if [ $${#scripts[@]} -eq 0 ]; then echo "unit: no tests/unit/run*.sh"; exit 1; fi; \
+	failed=0; \
+	for script in "$${scripts[@]}"; do \
+		echo "== $$script"; \
+		start=$$(date +%s); \
+		bash $$script || { echo "unit: $$script failed"; failed=$$((failed + 1)); }; \
+		echo "== $$script: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "unit: $$failed of $${#scripts[@]} failed"; exit 1; fi; \
+	echo "unit: $${#scripts[@]} passed"
 
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench mutants deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks early
+ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks early
 
 VIEW_DIR := $(CURDIR)/build/views
 VIEW_WORK := $(CURDIR)/build/views_work

@@ -43,9 +43,13 @@ run_bench() {
         return 1
     fi
 
-    "$work/V$bench" > "$log" 2>&1
+    # a bench that hangs fails after five minutes
+    timeout 300 "$work/V$bench" > "$log" 2>&1
     local status=$?
     cat "$log"
+    if [ $status -eq 124 ]; then
+        echo "$bench: timed out"
+    fi
     if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
         echo "$bench: failed"
         return 1

@@ -16,7 +16,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-S
     exit 1
 }
 status=0
-"$work/obj/simulation" > "$work/run.log" 2>&1 || status=1
+timeout 300 "$work/obj/simulation" > "$work/run.log" 2>&1 || status=1
 grep -q "^PASS" "$work/run.log" || status=1
 grep -E "^(PASS|FAIL)|Error" "$work/run.log" | head -40
 exit $status

@@ -21,7 +21,7 @@ for depth in $depths; do
         failed=1
         continue
     fi
-    if ! "$work/depth$depth/simulation" > "$work/run$depth.log" 2>&1; then
+    if ! timeout 300 "$work/depth$depth/simulation" > "$work/run$depth.log" 2>&1; then
         failed=1
     fi
     grep -q "^PASS" "$work/run$depth.log" || failed=1
