@@ -324,7 +324,7 @@ check-views:
 	scripts/check_views.sh --views $(VIEW_DIR) --out $(CURDIR)/build/views_check --def $(PNR_DIR)/6_final.def
 
 # the scan shift and four-state simulations refuse their bad inputs
-check-sim-cases: $(PNR_DIR)/3_4_stitch.odb
+check-sim-cases: $(PNR_DIR)/3_4_stitch.odb $(NETLIST)
 	tests/cases/sim_cases.sh build/tests/sim_cases
 
 # the view checks refuse an edited copy of each view

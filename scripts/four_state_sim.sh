@@ -1,21 +1,28 @@
 #!/usr/bin/env bash
-# usage: scripts/four_state_sim.sh [--rtl DIR | --netlist FILE] [--work DIR]
+# usage: scripts/four_state_sim.sh [--rtl DIR | --netlist FILE] [--case FILE] [--work DIR]
+# A case file holds defines that the bench reads, for its bad inputs.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 rtl=$root/rtl
 netlist=
+case_file=
 work=
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl) rtl=$2; shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
+        --case) case_file=$2; shift 2 ;;
         --work) work=$2; shift 2 ;;
-        *) echo "usage: $0 [--rtl DIR | --netlist FILE] [--work DIR]" >&2; exit 2 ;;
+        *) echo "usage: $0 [--rtl DIR | --netlist FILE] [--case FILE] [--work DIR]" >&2; exit 2 ;;
     esac
 done
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 bench=$root/tests/reset/four_state_tb.sv
+headers=()
+if [ -n "$case_file" ]; then
+    headers=("$case_file")
+fi
 
 # the design as RTL, or as a netlist on the kit's cell models
 if [ -n "$netlist" ]; then
@@ -37,7 +44,7 @@ sources+=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-for input in "$bench" "${sources[@]}"; do
+for input in "${headers[@]}" "$bench" "${sources[@]}"; do
     if [ ! -f "$input" ]; then
         echo "FAIL four state: missing $input"
         exit 1
@@ -47,7 +54,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 start=$(date +%s)
-if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "$bench" "${sources[@]}" > "$work/build.log" 2>&1; then
+if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "${headers[@]}" "$bench" "${sources[@]}" > "$work/build.log" 2>&1; then
     grep -v "sorry: ifnone" "$work/build.log" | tail -20
     echo "FAIL four state: the bench did not build, see $work/build.log"
     exit 1

@@ -39,20 +39,37 @@ for case in falling_inside open_chain; do
     expect "scan_shift_$case" "SCAN SHIFT FAIL|FAIL scan shift" \
         scripts/scan_shift_sim.sh "$work/$case.odb" "$pnr/3_4_stitch_chains.txt" "$work/$case"
 done
-awk -f "$cases/scan_shift/short_list.awk" "$pnr/3_4_stitch_chains.txt" > "$work/short_list.txt"
-expect scan_shift_short_list "SCAN SHIFT FAIL|FAIL scan shift" \
-    scripts/scan_shift_sim.sh "$pnr/3_4_stitch.odb" "$work/short_list.txt" "$work/short_list"
-
-# four-state: the ring's reset taken out of a copy of the RTL
-mkdir -p "$work/rtl_unreset"
-cp rtl/*.sv "$work/rtl_unreset/"
-if ! patch -s -d "$work/rtl_unreset" -p2 < "$cases/four_state/ring_unreset.patch" > "$work/patch.log" 2>&1; then
-    echo "FAIL four_state_ring_unreset: the patch does not apply, see $work/patch.log"
+if ! awk -f "$cases/scan_shift/short_list.awk" "$pnr/3_4_stitch_chains.txt" > "$work/short_list.txt" 2> "$work/short_list_mutate.log"; then
+    echo "FAIL scan_shift_short_list: could not build the bad input, see $work/short_list_mutate.log"
     failed=$((failed + 1))
 else
-    expect four_state_ring_unreset "FOUR STATE FAIL" \
-        scripts/four_state_sim.sh --rtl "$work/rtl_unreset" --work "$work/four_state"
+    expect scan_shift_short_list "SCAN SHIFT FAIL|FAIL scan shift" \
+        scripts/scan_shift_sim.sh "$pnr/3_4_stitch.odb" "$work/short_list.txt" "$work/short_list"
 fi
+
+# four-state on a patched copy of the RTL
+expect_patched() {
+    local case=$1 pattern=$2
+    mkdir -p "$work/rtl_$case"
+    cp rtl/*.sv "$work/rtl_$case/"
+    if ! patch -s -d "$work/rtl_$case" -p2 < "$cases/four_state/$case.patch" > "$work/${case}_patch.log" 2>&1; then
+        echo "FAIL four_state_$case: the patch does not apply, see $work/${case}_patch.log"
+        failed=$((failed + 1))
+        return
+    fi
+    expect "four_state_$case" "$pattern" \
+        scripts/four_state_sim.sh --rtl "$work/rtl_$case" --work "$work/four_state_$case"
+}
+
+# the ring's reset taken out, and parity errors counted from framing-error entries
+expect_patched ring_unreset "in reset: .*cfg_out x"
+expect_patched error_entry_parity "port [0-3] lane [0-3] parity errors"
+
+# four-state: port 1's data lanes unknown, on the synthesized netlist
+netlist=${NETLIST:-$PWD/build/flow/results/ihp-sg13g2/palila_rdm/base/1_2_yosys.v}
+expect four_state_unknown_lanes "FAIL [0-9.]+ ns: out_data .*[xX].* with out_valid 1" \
+    scripts/four_state_sim.sh --netlist "$netlist" --case "$cases/four_state/unknown_lanes.sv" \
+    --work "$work/four_state_unknown_lanes"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
