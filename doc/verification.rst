@@ -71,8 +71,9 @@ Unit benches in ``tests/unit`` check the event FIFO and prefetch queue (streamin
 write waits, overflow, the four-cycle read), the merger (credits, round robin,
 cap), the elastic buffer at every depth from 16 to 32 (pointer sequence, fill
 level for every pointer pair, a fill to exactly ``EB_DEPTH`` with ``clk``
-stopped) and the configuration ring's transfer and snapshot loops. The Murphi
-models are described in Palila-RDM model checking.
+stopped) and the configuration ring's transfer and snapshot loops. ``make ci``
+runs them all through ``make unit``, which fails when any bench fails or none is
+found. The Murphi models are described in Palila-RDM model checking.
 
 Mutants
 -------
@@ -247,8 +248,12 @@ check was seen to fail on the bad inputs kept in ``tests/cases``.
      - ``tests/cases/scan_shift``
    * - four-state reset
      - ``make four-state``
-     - RTL and synthesized netlist from all-X state through each reset
-     - ``tests/cases/four_state``
+     - RTL and synthesized netlist from all-X state through each reset, then
+       link traffic on every port with framing-error entries of unknown data:
+       outputs known, words in order, counters read back exactly
+     - ``tests/cases/four_state`` (``make check-sim-cases``): the ring's reset
+       taken out, parity errors counted from framing-error entries, port 1's
+       data lanes unknown
    * - hand-off views
      - ``make check-views``
      - each timing model against flat timing within a tolerance summed from
@@ -283,10 +288,10 @@ from 5, port enables and resets at any pair are therefore inside it. The proof a
 its cases take about a second each and run in CI.
 
 ``make test-checks`` runs the bad inputs of the first three checks and of the
-flow's own guards in CI. The scan shift and four-state cases take about two
-minutes each (``make check-sim-cases``, 7 minutes in all) and the view cases need
-a finished layout (``make check-views-cases``), so they run outside CI. On the
-release layout every one of them failed as it should, for instance::
+flow's own guards in CI. The scan shift cases take about two and a half minutes
+each and the four-state cases a few seconds (``make check-sim-cases``, 8 minutes
+in all), and the view cases need a finished layout (``make check-views-cases``),
+so they run outside CI. On the release layout every one of them failed as it should, for instance::
 
     FAIL 117090.0 ns: scan chain 0: 727 of 1495 bits differ, the output is the input delayed by 1430 cycles, the chain list says 1431
     FAIL 17.7 ns: in reset: hit_ready 0, out_valid 0, cfg_out x, scan_out 00000000
@@ -414,6 +419,83 @@ on the RTL and on the final netlist (gate-level simulation).
 The merger's unit bench still expected the even output parity of release 1.1, and
 failed every word on release 1.2's RTL. It now expects the odd parity that the
 interface gives, and ``make unit`` passes.
+
+Release 3.0
+-----------
+
+The four-state simulation (``tests/reset/four_state_tb.sv``) starts the RTL and
+the synthesized netlist from unknown state, resets every domain together for
+400 ns and then carries traffic on all four links. The words are sent as DDR beat
+pairs with the frame strobe and nibble parity of the interface document (section
+Port links), lane map 7 is left as the ring's default, and the serializer returns
+each credit two cycles after its word. The traffic has two phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Ports 0 to 2
+     - Port 3
+   * - after the reset of every domain, from 1.1 us after it ends
+     - a framing error one pair long, so that the entry holds slots 1 to 3 never
+       loaded, then eight words
+     - idle
+   * - each port reset alone for 400 ns, with the first pair at the fourth
+       ``pN_clk`` edge after it ends
+     - a framing error three pairs long, then eight words
+     - the same, with slot 3 still never loaded
+
+The bench fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - What is required
+   * - ``hit_ready``, ``out_valid``, ``cfg_out``, ``scan_out``
+     - known from the first ``clk`` edge of the reset on, 0 during it, and
+       ``hit_ready`` up 3 to 8 ``clk`` edges after it
+   * - ``out_data``
+     - known in every cycle and all zeros while ``out_valid`` is 0; every word
+       with odd parity, from the port that sent it and in the order sent, 56 words
+       in all
+   * - ring readback
+     - an update, then a capture 12 ``cfg_clk`` cycles later shifted out in full:
+       no unknown bit, status 1, default enables and lane maps, parity and overflow
+       counters 0, framing counters equal to the errors sent (2 on ports 0 to 2, 1
+       on port 3)
+
+The framing counters show that every framing-error entry was taken, and the
+parity counters and ``out_data`` that its unknown data went no further. The run
+simulates 24.4 us, most of it the ring readback, and ``make four-state`` took 5 s
+for both runs. Each bad input fails with its own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Simulated on
+     - First line of its kind
+   * - ``ring_unreset.patch``: the ring's reset taken out
+     - RTL
+     - ``FAIL 17.7 ns: in reset: hit_ready 0, out_valid 0, cfg_out x, scan_out 00000000``
+   * - ``error_entry_parity.patch``: parity errors taken from every entry, bit 40
+       or not
+     - RTL
+     - ``FAIL 24403.1 ns: port 0 lane 0 parity errors x``
+   * - ``unknown_lanes.sv``: port 1's data lanes unknown in its words
+     - synthesized netlist
+     - ``FAIL 1751.7 ns: out_data Xxxxxxxxx with out_valid 1``
+
+``make ci`` now runs the unit benches. From an empty build folder ``make unit``
+took 5 min 1 s, of which the elastic buffer bench at its 17 depths took 279 s.
+On a copy of the RTL with the seed 3 survivor of release 2.0 (``read_code``
+loaded with the next code instead of 0 while ``read_hold`` is set), the elastic
+buffer bench failed at every depth from 16 to 32, at 32 with "FAIL not full
+after 32 words, level 31", and ``make unit`` on that copy at depth 24 exited
+non-zero. A different edit,
+in which ``read_code`` only keeps its value while ``read_hold`` is set, passed
+the bench at every depth.
 
 Known limits
 ------------

@@ -140,11 +140,12 @@ Open or unchecked:
   sign-off's limits.
 - The locked bench gained no test for the pair slots' corner cases or the clock
   gates; the proof, the twelve runs and the unit benches stand for them. The
-  four-state simulation drives no link traffic, so a framing-error entry's unknown
-  data after a port reset is not simulated (doc/design_review.rst, EBR-3).
+  four-state simulation now drives link traffic and takes framing-error entries
+  with unknown data after the first reset and after port resets (Palila-RDM
+  verification, Release 3.0), on the RTL and the synthesized netlist only.
 - A new mutant survives in one draw (seed 3): `read_code` left out of the clear
-  under `read_hold`; only the elastic buffer's unit bench, which sign-off does not
-  run, catches it.
+  under `read_hold`. Sign-off does not run the unit benches, and only the elastic
+  buffer's unit bench catches it; `make ci` runs that bench at every landing.
 - The tree-stage power estimate (`make cts-power`) counts the subtrees of gates
   that the recorded netlist did not have at the full clock rate, so it is an upper
   bound on the gated netlist.
