@@ -289,8 +289,8 @@ its cases take about a second each and run in CI.
 
 ``make test-checks`` runs the bad inputs of the first three checks and of the
 flow's own guards in CI. The scan shift cases take about two and a half minutes
-each and the four-state cases a few seconds (``make check-sim-cases``, 8 minutes
-in all), and the view cases need a finished layout (``make check-views-cases``),
+each and the four-state cases a few seconds (``make check-sim-cases``, 6.5 to 8
+minutes in all), and the view cases need a finished layout (``make check-views-cases``),
 so they run outside CI. On the release layout every one of them failed as it should, for instance::
 
     FAIL 117090.0 ns: scan chain 0: 727 of 1495 bits differ, the output is the input delayed by 1430 cycles, the chain list says 1431
@@ -488,7 +488,8 @@ for both runs. Each bad input fails with its own line:
      - ``FAIL 1751.7 ns: out_data Xxxxxxxxx with out_valid 1``
 
 ``make ci`` now runs the unit benches. From an empty build folder ``make unit``
-took 5 min 1 s, of which the elastic buffer bench at its 17 depths took 279 s.
+took 3 min 42 s to 5 min 1 s in three runs, most of it the elastic buffer bench
+at its 17 depths (206 s and 279 s in the two runs that timed each bench).
 On a copy of the RTL with the seed 3 survivor of release 2.0 (``read_code``
 loaded with the next code instead of 0 while ``read_hold`` is set), the elastic
 buffer bench failed at every depth from 16 to 32, at 32 with "FAIL not full
