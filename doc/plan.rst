@@ -1029,3 +1029,20 @@ usage before repair (run 022, trial 2). The project's estimate of the static dro
 (``make ir-estimate``, the tool's default activity, which is higher than the
 workload's) rose from 0.18% to 0.28%. Every bank still has at least two straps of
 each net across it, where its Metal5 straps join TopMetal1. The pitch is 151.2 um.
+
+Clock trees in the slot
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's tree stage is kept with three changes. ``clk``'s latency is no longer
+made up at the root to release 1.2's, since the chip is new, so the root's delay
+cells go and the clock report, the timing models and the integration notes give
+the derivative's own latency. Sign-off's clock-pin slew limit, 150 ps at typical,
+is held with a margin to 135 ps, since release 2.0 reached 145 ps. Its worst
+pin hung on a balancing buf_2 that drove a spread group of sinks, which the leaf
+sizing had not seen, because the balancing buffers come after it. The leaves are
+therefore sized to 0.16 ns of slew at slow in place of 0.2 ns, and after the
+balancing every clock buffer whose sinks see more than 0.16 ns at slow, the
+balancing buffers included, is raised a size at a time. The constraints set no
+clock-path transition limit, so the limit is sign-off's at typical, and the run
+record gives the clock-pin slew at slow and fast beside it. The SRAM clock stays
+ahead of the bank data registers at slow (``make check-sram-clock``).
