@@ -15,7 +15,11 @@ set electrical [expr {$slew + $capacitance + $fanout}]
 # sign-off's extraction read hold at fast 5 ps below this stage's, and the reroute of an ECO moves slack by a
 # few ps more, so setup and hold are held to a margin
 set margin 0.05
-if {$setup_wns >= $margin && $hold_wns >= $margin && $electrical == 0} {
+
+# setup is held to more, since sign-off's extraction leaves the fill out and the worst path lost up to 0.53 ns
+# with the fill tied to ground in releases 1.1 and 2.0
+set setup_margin 0.9
+if {$setup_wns >= $setup_margin && $hold_wns >= $margin && $electrical == 0} {
     puts "eco: nothing to fix, routed database passed on unchanged"
     write_db $::env(PNR_DIR)/6_2_eco.odb
     exit
@@ -71,8 +75,8 @@ dict for {name slack} $endpoints {
     incr delayed
 }
 puts "eco: $delayed delay cells at hold endpoints below $margin ns"
-if {$setup_wns < $margin} {
-    repair_timing -setup -setup_margin $margin -verbose
+if {$setup_wns < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
 }
 detailed_placement
 check_placement -verbose
