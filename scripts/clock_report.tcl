@@ -47,7 +47,7 @@ unset_timing_derate
 
 set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set out [open $::env(REPORT) w]
-puts $out [format "# clock insertion delay, %s corner, %s mode, ns; arrival of the active edge at each sink, less the edge time" $corner $mode]
+puts $out [format "# clock insertion delay, %s corner, %s mode, ns; arrival of the active edge at each sink, less the edge time; the pin_slew rows give the transition at the clock pins instead" $corner $mode]
 puts $out "clock,sink_kind,sinks,min,max,mean,spread,earliest,latest"
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -84,5 +84,17 @@ foreach clock [all_clocks] {
         report_group $out $name $kind $values
     }
     report_group $out $name all $all
+
+    # transition at every clock pin, the larger of rise and fall, in place of an arrival
+    set slews {}
+    foreach pin $sinks {
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+            error "clock_report: no slew at [get_full_name $pin]"
+        }
+        lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+    }
+    report_group $out $name pin_slew $slews
 }
 close $out
