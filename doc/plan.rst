@@ -1046,3 +1046,32 @@ balancing buffers included, is raised a size at a time. The constraints set no
 clock-path transition limit, so the limit is sign-off's at typical, and the run
 record gives the clock-pin slew at slow and fast beside it. The SRAM clock stays
 ahead of the bank data registers at slow (``make check-sram-clock``).
+
+Fill in the slot
+~~~~~~~~~~~~~~~~
+
+The cells and banks keep their Activ and metal in the slot, and the 0.61 mm2 that
+the die loses was filled area in release 2.0 (run 021 splits release 2.0's density
+by cells, banks, fill and routing). Activ takes care of itself: the filler cells
+carry Activ, and the Activ fill where no cell lies brings the slot to 37.3%. The
+metal layers did not. With release 2.0's fill settings the first build of the slot
+came to 29.9% on Metal2, 31.4% on Metal3, 33.8% on Metal4 and 33.2% on Metal5,
+under the kit's 35% global minimum. The banks take 28.9% of the slot against 22.6%
+of release 2.0's die and carry no fill on Metal1 to Metal4, and the routing
+between the cells is a third denser, so the free area breaks into short strips
+that fill shapes of 5, 2 and 1 um at 0.6 um spacing cover poorly.
+
+The fill therefore takes the kit's smallest spacing on Metal1 to Metal3, 0.42 um
+to drawn metal and to other fill, and shapes from 1 to 5 um in eight steps (1.0,
+1.3, 1.6, 2.0, 2.5, 3, 4 and 5 um on each side), so that a strip of any width
+takes a shape close to its own. Metal4 and Metal5 keep their three shapes and
+come closer to drawn metal (0.8 and 1.2 um) and to other fill (0.5 and 0.6 um),
+enough for a point of margin without pushing Metal5, which is open over the
+banks, towards its 60% maximum. ``flow/density_fill.json`` holds the settings, and
+``make density`` fails where a layer with fill is less than one point above its
+global minimum (35% on Activ and Metal1 to Metal5, 25% on TopMetal1) or any 800 um
+window lies outside the kit's limits. The densities of the release build are in
+its run record. The fill lies closer to the signal wires than in release 2.0, so
+it adds more capacitance, which only the project's grounded-fill extraction
+(``make fill-timing``) sees. The ECO stage therefore holds setup to 0.9 ns on the
+extraction without fill, where it held 0.05 ns before.
