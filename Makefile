@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
-	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density scan-shift four-state views check-views check-lef check-clock-latency check-views-cases check-sim-cases reports signoff \
+	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density check-density-cases scan-shift four-state views check-views check-lef check-clock-latency check-views-cases check-sim-cases reports signoff \
 	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases FORCE
 
 all: place
@@ -356,12 +356,25 @@ fill-timing: $(PNR_DIR)/6_final.odb
 	scripts/fill_timing.sh $< $(PNR_DIR)/6_final_max.spef $(PNR_DIR)/6_final_min.spef build/reports/fill_timing
 	cp build/reports/fill_timing/fill_timing.txt build/reports/fill_timing.txt
 
-# each layer's global density and its lowest and highest window, without and with fill, beside the kit's limits
-density: $(PNR_DIR)/6_final.gds
+# each layer's global density and its lowest and highest window, without and with fill, beside the kit's limits.
+# It fails where a layer with fill is less than one point above the kit's global minimum (GatPoly: at it), or a
+# window is outside the kit's limits; TopMetal2 is the chip's and only reported. DENSITY_GDS measures another GDS.
+DENSITY_GDS ?= $(PNR_DIR)/6_final.gds
+
+density: $(DENSITY_GDS)
 	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/density.txt
+	status=0; \
 	klayout -zz -r scripts/density_report.py -rd gds=$< -rd top=$(DESIGN_NAME) -rd report=$(REPORT_DIR)/density.txt \
-		-rd threads=$(NUM_CORES) > $(REPORT_DIR)/density.log 2>&1 || { tail -5 $(REPORT_DIR)/density.log; exit 1; }
-	cat $(REPORT_DIR)/density.txt
+		-rd threads=$(NUM_CORES) > $(REPORT_DIR)/density.log 2>&1 || status=$$?; \
+	if [ ! -s $(REPORT_DIR)/density.txt ]; then tail -5 $(REPORT_DIR)/density.log; echo "density: no report"; exit 1; fi; \
+	cat $(REPORT_DIR)/density.txt; \
+	exit $$status
+
+# the density report refuses a layer between the kit's minimum and one point above, a window under the kit's
+# minimum and a missing layer, and passes a layout within every limit
+check-density-cases:
+	tests/cases/density/run.sh build/tests/density
 
 check-macros-final: $(PNR_DIR)/6_final.gds
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
