@@ -1,6 +1,8 @@
-# usage: klayout -zz -r scripts/density_split.py -rd gds=GDS -rd top=NAME -rd report=FILE [-rd slot="W H"] [-rd threads=N]
+# usage: klayout -zz -r scripts/density_split.py -rd gds=GDS -rd top=NAME -rd report=FILE [-rd slot="W H"]
+#        [-rd tile=UM] [-rd threads=N]
 # Area of each owned layer by what draws it (SRAMs, logic cells, filler cells, other top-level drawing, fill)
-# and, for a smaller die, the fill that each layer then needs.
+# and, for a smaller die, the fill that each layer then needs. On the routing layers the fill's cover of the
+# free area is measured against the routing density in tiles, since it falls where routing is dense.
 import sys
 
 import pya
@@ -22,6 +24,7 @@ LAYERS = [
     ("Metal5", (67, 0), [(67, 22)], (67, 24), 0.36, False),
     ("TopMetal1", (126, 0), [(126, 22)], (126, 24), 0.26, False),
 ]
+ROUTING = ["Metal2", "Metal3", "Metal4", "Metal5"]
 OUTLINE = (189, 4)
 MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 CATEGORIES = ["macros", "logic cells", "filler cells", "other", "fill"]
@@ -108,6 +111,18 @@ outline_rows = [
     ("no cell, outside the rows' extent", um2((no_cell - pya.Region(rows)).area())),
 ]
 
+tile_size = round(float(globals().get("tile", 100)) / dbu)
+tile_boxes = []
+for x in range(die.left, die.right - tile_size + 1, tile_size):
+    for y in range(die.bottom, die.top - tile_size + 1, tile_size):
+        box = pya.Box(x, y, x + tile_size, y + tile_size)
+        if (pya.Region(box) & macro_outline).is_empty():
+            tile_boxes.append(box)
+if len(tile_boxes) < 20:
+    fail(f"only {len(tile_boxes)} tiles of {tile_size * dbu:.0f} um clear of the SRAMs")
+tiles = {}
+sram_fill = {}
+
 # layers by category, each shape counted once in the order of CATEGORIES
 split = {}
 for name, drawn, fills, slit, target, sram_blocks in LAYERS:
@@ -119,11 +134,13 @@ for name, drawn, fills, slit, target, sram_blocks in LAYERS:
         parts["fill"] += region(fill)
     taken = pya.Region()
     areas = {}
+    exclusive = {}
     for kind in CATEGORIES:
         shapes = parts[kind]
         if slit is not None:
             shapes = shapes - region(slit)
         shapes = shapes.merged() - taken
+        exclusive[kind] = shapes
         areas[kind] = um2(shapes.area())
         taken = (taken + shapes).merged()
     union = pya.Region()
@@ -146,6 +163,17 @@ for name, drawn, fills, slit, target, sram_blocks in LAYERS:
         blocked += macro_outline
     free = die_area - um2(blocked.merged().area())
     split[name] = (areas, total, free, target)
+
+    # routing and fill density in tiles clear of the SRAMs
+    if name in ROUTING:
+        routing = (exclusive["macros"] + exclusive["other"]).merged()
+        tiles[name] = []
+        for box in tile_boxes:
+            tile = pya.Region(box)
+            drawn_share = (routing & tile).area() / box.area()
+            fill_share = (exclusive["fill"] & tile).area() / box.area()
+            tiles[name].append((box, drawn_share, fill_share))
+        sram_fill[name] = um2((exclusive["fill"] & macro_outline).area())
     print(f"density_split: {name} done", flush=True)
 
 lines = [f"# {gds}", f"# die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, {die_area:.0f} um2; "
@@ -186,6 +214,49 @@ if "slot" in globals():
         lines.append(f"{name:10s} {kept:8.0f} {100 * kept / slot_area:7.2f} {filled:7.0f} {100 * cover:7.2f} "
                      f"{free_left:10.0f} {100 * target:8.1f} {needed:7.0f} {100 * needed / free_left:7.2f}  "
                      f"{100 * same_cover:15.2f}")
+
+# cover of the free area against routing density, in tenths of the tiles sorted by routing
+curves = {}
+lines.append("")
+lines.append(f"# {len(tile_boxes)} tiles of {tile_size * dbu:.0f} um clear of the SRAMs: routing % and fill cover % of "
+             "the free area, by tenths of the tiles from the sparsest")
+for name, rows in tiles.items():
+    ordered = sorted((drawn_share, fill_share / (1.0 - drawn_share)) for _, drawn_share, fill_share in rows)
+    tenths = [ordered[index * len(ordered) // 10:(index + 1) * len(ordered) // 10] for index in range(10)]
+    curves[name] = [(sum(d for d, _ in part) / len(part), sum(c for _, c in part) / len(part)) for part in tenths]
+    lines.append(f"{name:10s} " + " ".join(f"{100 * d:4.1f}:{100 * c:4.1f}" for d, c in curves[name]))
+
+if "slot" in globals():
+    sram_area = um2(macro_outline.area())
+    scale = (die_area - sram_area) / (slot_area - sram_area)
+    lines.append("")
+    lines.append(f"# slot with the routing outside the SRAMs {scale:.3f} times as dense, each tile's fill cover read "
+                 "from the tenths above at its new density")
+    lines.append("# layer      routing %  slot routing %  cover %     fill  density %  tiles denser than all")
+
+    def cover_at(curve, density):
+        if density <= curve[0][0]:
+            return curve[0][1]
+        for (low_density, low_cover), (high_density, high_cover) in zip(curve, curve[1:]):
+            if density <= high_density:
+                return low_cover + (high_cover - low_cover) * (density - low_density) / (high_density - low_density)
+        return curve[-1][1]
+
+    for name, rows in tiles.items():
+        areas, total, free, target = split[name]
+        kept = areas["macros"] + areas["logic cells"] + areas["other"]
+        routing_share = sum(d for _, d, _ in rows) / len(rows)
+        share = 0.0
+        beyond = 0
+        for _, drawn_share, _ in rows:
+            dense = min(1.0, scale * drawn_share)
+            beyond += dense > curves[name][-1][0]
+            share += cover_at(curves[name], dense) * (1.0 - dense)
+        share /= len(rows)
+        fill = share * (slot_area - sram_area) + sram_fill[name]
+        lines.append(f"{name:10s} {100 * routing_share:10.2f} {100 * scale * routing_share:15.2f} "
+                     f"{100 * share / (1.0 - scale * routing_share):8.2f} {fill:8.0f} {100 * (kept + fill) / slot_area:10.2f}"
+                     f"  {beyond:4d} of {len(rows)}")
 
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
