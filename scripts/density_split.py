@@ -67,9 +67,9 @@ for kind, indexes in kinds.items():
 names = list(below)
 for position, first in enumerate(names):
     for second in names[position + 1:]:
-        shared = below[first] & below[second]
-        if shared:
-            fail(f"{layout.cell(shared.pop()).name} lies below both {first} and {second}")
+        common = below[first] & below[second]
+        if common:
+            fail(f"{layout.cell(common.pop()).name} lies below both {first} and {second}")
 below["other"].add(top_cell.cell_index())
 
 
