@@ -141,6 +141,28 @@ The wider pitch frees 3.3% of Metal2, the layer the router crowds first, for a
 drop that stays a tenth of the limit, so the grid takes it (commit 9b956a2). Trial
 2 was stopped during its repair, once the comparison above was made.
 
+The kept floorplan
+------------------
+
+The first full build of the slot (run 023) has trial 2's floorplan and grid and
+the new tree stage. Its global route, after repair and the SRAM delay cells:
+
+::
+
+    Total          1403097        377747           26.92%             0 /  0 /  0
+    grt: setup at slow WNS 1.131 ns, TNS 0.000 ns; hold WNS -0.014 ns at slow, -0.022 ns at fast
+    band south: 22.7 to 626.4 um, free 1110532 um2, cells 720251 um2, density 64.9%
+    band channel: 837.8 to 947.8 um, free 202330 um2, cells 124553 um2, density 61.6%
+    global route centre gap: 420 gcells, Metal2 to TopMetal1 at 48% on average, 74% at most, 0 with a layer over capacity
+    global route channel: 3570 gcells, Metal2 to TopMetal1 at 60% on average, 88% at most, 0 with a layer over capacity
+    global route south band: 21165 gcells, Metal2 to TopMetal1 at 60% on average, 91% at most, 0 with a layer over capacity
+
+.. figure:: 022_congestion.png
+
+   Usage over capacity of Metal2 to TopMetal1 together in each gcell of the kept
+   floorplan's global route: green under 50%, yellow to red up to 100%, magenta
+   where a layer overflows (none), banks grey. North is up.
+
 Not run
 -------
 
