@@ -128,13 +128,14 @@ STREAM_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_DIR)/gds/RM_IHPSG
 
 # the DEF's metal fill is streamed into the top cell, and Activ fill follows in the GDS alone, where no cell lies
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/stream_gds.py scripts/fill_activ.py
+	rm -f $@ $(PNR_DIR)/reports/6_activ_fill.txt
 	cd $(PNR_DIR) && klayout -zz -r $(CURDIR)/scripts/stream_gds.py \
 		-rd in_def=6_final.def -rd gds=$@ -rd top=$(DESIGN_NAME) \
 		-rd tech=$(KLAYOUT_TECH) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 		-rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
 	klayout -zz -r scripts/fill_activ.py -rd gds=$@ -rd top=$(DESIGN_NAME) \
 		-rd report=$(PNR_DIR)/reports/6_activ_fill.txt 2>&1 | tee -a $(PNR_DIR)/logs/6_gds.log
-	test -s $(PNR_DIR)/reports/6_activ_fill.txt
+	test -s $@ && test -s $(PNR_DIR)/reports/6_activ_fill.txt
 
 # layout picture for the documents, from the final GDS
 runs/layout.png: $(PNR_DIR)/6_final.gds scripts/layout_picture.py
