@@ -1029,6 +1029,10 @@ usage before repair (run 022, trial 2). The project's estimate of the static dro
 (``make ir-estimate``, the tool's default activity, which is higher than the
 workload's) rose from 0.18% to 0.28%. Every bank still has at least two straps of
 each net across it, where its Metal5 straps join TopMetal1. The pitch is 151.2 um.
+At this pitch the grid generator also draws one short VDD strap on TopMetal1 in the
+lower row's centre gap, at x = 911.18 um from y = 623.07 to 843.57 um, between the
+Metal5 grids of the banks on either side. It is part of the grid, and the floorplan
+reference lists it beside the regular straps.
 
 Clock trees in the slot
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,6 +65,7 @@ set record_forms [list \
     channel "channel" 1 "^channel ($number)\$" \
     halo "halo" 1 "^halo ($number)\$" \
     topmetal1 "strap TopMetal1" 1 "^strap TopMetal1 width ($number) pitch ($number) offset ($number) nets (VDD VSS|VSS VDD)\$" \
+    channel_strap "channel strap TopMetal1" 1 "^channel strap TopMetal1 (VDD|VSS) x ($number) from ($number) to ($number)\$" \
     metal5 "strap Metal5" 1 "^strap Metal5 width ($number) pitch ($number) over banks\$" \
     ring "ring" 1 "^ring ((?:\[A-Za-z0-9\]+ )+)width ($number)\$" \
     pins "pins" 2 "^pins (south|west) (\\S+) (\[0-9\]+) order (\\S+)\$"]
@@ -339,11 +340,22 @@ foreach net $nets start [list [database_units $offset_microns] [expr {[database_
         lappend expected "$net $x"
     }
 }
+# the short straps that pdngen adds between bank grids stand in the reference one by one
+set channel_wanted [lmap fields [dict get $reference channel_strap] {
+    lassign $fields net x bottom top
+    list $net [database_units $x] [database_units $bottom] [database_units $top]
+}]
+set channel_found {}
 set found {}
 set misshapen {}
 set strap_count [dict create VDD 0 VSS 0]
 foreach shape [supply_shapes $topmetal1 STRIPE] {
     lassign $shape net box
+    set channel [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    if {$channel in $channel_wanted && [$box getDX] == $width} {
+        lappend channel_found $channel
+        continue
+    }
     lappend found "$net [expr {([$box xMin] + [$box xMax]) / 2}]"
     dict incr strap_count $net
     if {[$box getDX] != $width || [$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} {
@@ -367,6 +379,11 @@ if {[llength $misshapen]} {
     append detail ", $width_microns um wide across the core"
 }
 result [expr {[llength $found] && ![llength $off_grid] && ![llength $empty] && ![llength $misshapen]}] topmetal1_straps $detail
+set channel_missing [lmap channel $channel_wanted {expr {$channel in $channel_found ? [continue] : $channel}}]
+result [expr {![llength $channel_missing]}] topmetal1_channel [expr {[llength $channel_missing] ?
+    [format "%d of %d channel straps missing, first %s at x %.3f" [llength $channel_missing] [llength $channel_wanted] \
+        [lindex $channel_missing 0 0] [microns [lindex $channel_missing 0 1]]] :
+    "[llength $channel_found] channel strap as the reference lists, $width_microns um wide"}]
 
 set bare {}
 foreach shape [supply_shapes $topmetal1 STRIPE] {

@@ -7,7 +7,9 @@ set dbu [$block getDefUnits]
 proc first_stripe {net layer} {
     foreach swire [[$::block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getWireShapeType] eq "STRIPE"} {
+            # on TopMetal1 a full-height strap, not the short one between bank grids
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getWireShapeType] eq "STRIPE" &&
+                    ([$layer getName] ne "TopMetal1" || [$box getDY] > [[$::block getDieArea] dy] / 2)} {
                 return [list $swire $box]
             }
         }

@@ -55,7 +55,7 @@ done
 PLACED_DB=$work/bank.odb expect floorplan_bank \
     "^FAIL banks +1 of 8 differ: port 2 bank 1: \S+ at 1396\.720 957\.780, reference \S+ at 1386\.720 957\.780"
 PLACED_DB=$work/topmetal1.odb expect floorplan_topmetal1 \
-    "^FAIL topmetal1_straps +49 straps .* 1 off the grid, first VDD at x [0-9.]+, 1 missing, first VDD at x "
+    "^FAIL topmetal1_straps +[0-9]+ straps .* 1 off the grid, first VDD at x [0-9.]+, 1 missing, first VDD at x "
 PLACED_DB=$work/metal5.odb expect floorplan_metal5 \
     "^FAIL metal5_straps +1 of 8 banks differ: port [0-3] bank [01] VDD straps (10|14)\.000 um apart"
 rm -f "$work/bank.odb" "$work/topmetal1.odb" "$work/metal5.odb"
