@@ -4,13 +4,34 @@ Palila-RDM integration notes
 Palila-RDM is delivered as a hard block for the chip top. This document gives
 what the chip team needs to place, power, clock and time it. Port behaviour is in
 the interface document (Palila-RDM interface), and the floorplan and budgets are
-derived in the plan (Palila-RDM plan). The clock tables and the Release 2.0
-section give release 2.0's figures, measured on the recording build of run 020,
-whose layout the release build of commit f4029a4 reproduced. The other figures
-were measured on release 1.1's release build (run 015, whose layout is byte for
-byte run 014's, where its clock and path reports were made), as the sections say.
-Figures that involve the SRAMs rest on the kit's Liberty views of
-RM_IHPSG13_1P_512x32_c2_bm_bist.
+derived in the plan (Palila-RDM plan). The figures are release 3.0's, measured
+on the recording build of run 023, whose layout the release build of commit
+7e08e38 reproduced, unless a section names another release. Figures that involve
+the SRAMs rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist.
+
+Release 3.0
+-----------
+
+Release 3.0 (Palila-RDM release 3.0, run 023) is release 2.0's design in the next
+tracker chip's slot of 1,880 x 1,175 um. The function, the ports and their
+timing budgets, the pin order files, the pin sides and layers and the supply pin
+scheme are release 2.0's. It is not a drop-in for release 2.0: the outline, the
+pin positions, the supply straps, the clock latencies and the timing models are
+its own, and release 2.0 keeps its views at commit f4029a4. For the chip it
+differs from release 2.0 in the following ways:
+
+* The die is 1,880 x 1,175 um (release 2.0: 2,123.04 x 1,326.78 um). Every pin
+  stays on its edge, layer and place in the order, and the positions are new
+  (Pin positions, below).
+* The supply pins are the TopMetal1 straps at a pitch of 151.2 um for each net
+  (75.6 um), with one short VDD strap in the lower row's centre gap, and the
+  TopMetal1 ring: 15 pin shapes for VDD and 15 for VSS.
+* ``clk`` reaches its registers 0.32 ns earlier at slow (mean 2.244 ns, 2.568 ns
+  in release 2.0), since its latency is no longer made up to release 1.2's, and
+  the SRAMs 0.47 ns ahead of the bank data registers at slow.
+* Power on the workload run at typical is 11.36 mW (11.12 mW), 4.53 mW of it in
+  the clock trees (4.35 mW), and the static IR drop is 0.13% (0.07%).
+* The worst hold slack at fast is +0.009 ns (+0.026 ns), at an SRAM data input.
 
 Release 2.0
 -----------
@@ -110,12 +131,21 @@ checks each of them against the final layout and flat timing.
 Floorplan and pins
 ------------------
 
-The block is 2,123.04 x 1,326.78 um with its long side south. All port links, the
+The block is 1,880 x 1,175 um with its long side south. All port links, the
 hit bus, ``clk``, ``rst_n`` and the output bus leave on the south edge, from west
 to east port 0, port 1, hit bus, core clock and reset, output bus, port 2 and
 port 3. The configuration ring and the test ports leave on the west edge. No pin
 is on the north or east edge. Signal pins are on Metal2 on the south edge and on
 Metal3 on the west edge, as each pin-order file states in its first line.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Each pin's shape is 0.24 x 0.72 um on Metal2 at the south edge and 0.72 x 0.24 um
+on Metal3 at the west edge, touching the die edge. The positions are the centres
+of the shapes along the edge, from the die's lower left corner.
+
+.. include:: pin_positions.rst
 
 Using the timing models
 -----------------------
@@ -200,7 +230,7 @@ before it compares:
    * - written margin
      - 1.0 ps
 
-This gives 2.9 ps at slow, 2.7 ps at typ and 2.4 ps at fast, and 5.0, 4.9 and 4.5 ps
+On release 3.0's views this gives 2.0 ps at slow, 1.9 ps at typ and 1.7 ps at fast, and 4.2, 4.1 and 3.9 ps
 on the clock-to-output arcs. The clock pin capacitance may differ by 0.055 fF. The
 largest differences that ``make check-views`` measured on the views that
 ``make views`` wrote from the release layout, worst of both modes, are given below as optimistic / pessimistic for the chip, in ps. The
@@ -216,20 +246,29 @@ tolerance where it wants a bound.
      - Clock to output, max
      - Clock to output, min
    * - slow
-     - 1.4 / 0.4
-     - 0.4 / 1.5
-     - 1.5 / 0.2
+     - 0.8 / 0.4
+     - 0.4 / 0.8
+     - 1.4 / 0.2
      - 0.2 / 1.3
    * - typ
-     - 0.8 / 0.3
-     - 0.3 / 0.9
-     - 1.5 / 0.0
-     - 0.0 / 1.3
+     - 12.1 / 0.2
+     - 0.2 / 0.5
+     - 1.4 / 0.1
+     - 0.1 / 1.3
    * - fast
-     - 0.4 / 0.1
-     - 0.1 / 0.5
+     - 6.9 / 0.1
+     - 0.1 / 0.3
      - 1.4 / 0.0
      - 0.0 / 1.3
+
+One arc lies outside the check's tolerance, so ``make check-views`` fails on
+release 3.0's views at typ and fast: the setup of ``cfg_capture`` (rising) to
+``cfg_clk`` is 12.1 ps (typ) and 6.9 ps (fast) shorter in the model than in flat
+timing. Flat timing finds its largest setup at ``u_config_ring.ring[17]``, whose
+clock arrives 0.09 ns before the other ring registers' at typ, and the model
+carries the figure of ``u_config_ring.ring[8]``. At slow the two agree. The ring
+inputs have 25 ns of setup slack, so the chip loses nothing by adding 12.1 ps to
+that arc at typ and 6.9 ps at fast, or by timing the ring flat.
 
 Scan shift is timed with the shift-mode models under the block's shift
 constraints, or flat with the netlist and SPEF. Resets are bounded inside the
@@ -253,22 +292,22 @@ corner per session (``make reports``).
      - SRAM clock pins: min / mean / max
      - Spread over all sinks
    * - slow
-     - 2.425 / 2.568 / 2.944
-     - 1.934 / 2.138 / 2.439
-     - 1.010
+     - 2.027 / 2.244 / 2.582
+     - 1.550 / 1.818 / 2.153
+     - 1.032
    * - typ
-     - 1.492 / 1.583 / 1.795
-     - 1.208 / 1.315 / 1.480
-     - 0.587
+     - 1.258 / 1.384 / 1.592
+     - 0.965 / 1.118 / 1.321
+     - 0.627
    * - fast
-     - 0.964 / 1.035 / 1.156
-     - 0.789 / 0.860 / 0.952
-     - 0.367
+     - 0.821 / 0.902 / 1.041
+     - 0.636 / 0.728 / 0.859
+     - 0.405
 
 ``clk`` comes from the chip clock tree and must be balanced against the
 serializer and the hit processor. The hit bus and the output bus are timed
 against the mean arrival of ``clk`` at the block's registers, which is the mean
-above. The earliest and latest sinks at slow are ``g_port[2].u_port.u_event_fifo.u_bank0.u_macro`` (an SRAM) and ``g_port[0].u_port.u_event_fifo.read_pointer[6]$_DFF_PN0_``.
+above. The earliest and latest sinks at slow are ``g_port[1].u_port.u_event_fifo.u_bank1.u_macro`` (an SRAM) and ``g_port[0].u_port.u_event_fifo.request_address0[2]$_DFF_P_``.
 
 .. list-table:: Port and ring clock insertion delay at slow and fast (ns, at the flops)
    :header-rows: 1
@@ -277,20 +316,20 @@ above. The earliest and latest sinks at slow are ``g_port[2].u_port.u_event_fifo
      - Slow: min / mean / max
      - Fast: min / mean / max
    * - ``p0_clk``
-     - 1.090 / 1.275 / 1.356
-     - 0.450 / 0.512 / 0.541
+     - 1.049 / 1.165 / 1.320
+     - 0.421 / 0.470 / 0.528
    * - ``p1_clk``
-     - 1.277 / 1.424 / 1.526
-     - 0.513 / 0.571 / 0.610
+     - 1.208 / 1.336 / 1.486
+     - 0.482 / 0.534 / 0.588
    * - ``p2_clk``
-     - 1.306 / 1.467 / 1.571
-     - 0.519 / 0.587 / 0.625
+     - 1.205 / 1.356 / 1.505
+     - 0.483 / 0.544 / 0.599
    * - ``p3_clk``
-     - 1.144 / 1.290 / 1.401
-     - 0.461 / 0.518 / 0.556
+     - 1.077 / 1.178 / 1.338
+     - 0.435 / 0.475 / 0.536
    * - ``cfg_clk``
-     - 1.599 / 1.707 / 1.886
-     - 0.649 / 0.690 / 0.746
+     - 1.230 / 1.401 / 1.450
+     - 0.498 / 0.566 / 0.588
 
 The four port clocks are forwarded by the neighbour chips with their data. The
 lane budgets hold against the forwarded clock's edge at the block's pin, so the
@@ -305,17 +344,17 @@ neighbours' contract), and the block leaves the following margin on that window:
      - Latest change that setup accepts, slow / fast
      - Earliest change that hold accepts, slow / fast
    * - 0
-     - 10.114 / 9.953
-     - 0.928 / 0.467
+     - 10.128 / 9.935
+     - 0.899 / 0.402
    * - 1
-     - 9.308 / 9.694
-     - 0.852 / 0.444
+     - 9.704 / 9.802
+     - 0.555 / 0.304
    * - 2
-     - 9.873 / 9.892
-     - 0.921 / 0.462
+     - 9.735 / 9.808
+     - 0.745 / 0.360
    * - 3
-     - 9.399 / 9.686
-     - 0.906 / 0.458
+     - 9.681 / 9.740
+     - 0.917 / 0.422
 
 Boundary timing
 ---------------
@@ -335,45 +374,47 @@ accepts and "min" the smallest that hold accepts.
      - Fast, max / min
    * - hit bus inputs
      - 3.4 / 0
-     - 5.938 / -0.605
-     - 7.420 / -0.177
+     - 6.168 / -0.540
+     - 7.508 / -0.151
    * - ``hit_ready``
      - 3.4 / 0
-     - 6.996 / -0.993
-     - 7.790 / -0.334
+     - 6.391 / -1.482
+     - 7.594 / -0.493
    * - output bus
      - 3.8 / 0
-     - 6.235 / -0.876
-     - 7.543 / -0.292
+     - 5.969 / -1.204
+     - 7.451 / -0.399
    * - ``out_credit``
      - 3.8 / 0
-     - 5.946 / -0.722
-     - 7.365 / -0.227
+     - 5.930 / -0.816
+     - 7.385 / -0.264
    * - ring inputs
      - 20 / 0
-     - 44.034 / -0.993
-     - 47.680 / -0.340
+     - 45.032 / -1.147
+     - 48.037 / -0.372
    * - ``cfg_out``
      - 20 / 0
-     - 48.452 / -1.035
-     - 49.280 / -0.343
+     - 48.081 / -1.315
+     - 49.157 / -0.437
 
 Supplies
 --------
 
 The supplies are VDD and VSS. The block's supply pins are its vertical TopMetal1
-straps, 2.2 um wide, with the straps of each net at a pitch of 75.6 um, and its
-5 um TopMetal1 ring: 29 pin shapes for VDD and 30 for VSS. The block draws no shape on TopMetal2, which belongs to the chip, so the chip's
+straps, 2.2 um wide, with the straps of each net at a pitch of 151.2 um (VSS from
+x = 33.76 um, VDD 75.6 um further east), one short VDD strap in the lower row's
+centre gap (x = 911.18 um, y = 623.07 to 843.57 um), and its 5 um TopMetal1 ring:
+15 pin shapes for VDD and 15 for VSS. The block draws no shape on TopMetal2, which belongs to the chip, so the chip's
 TopMetal2 grid may run over the whole block and join the straps with vias. The
 chip's own TopMetal2 lines must keep the kit's rule TM2.bR: 5 um between two
 lines where one is wider than 5 um and they run side by side for more than 50 um,
 in straps and rings too.
 
 The static IR drop inside the block, fed at the TopMetal1 straps with ideal
-supplies, is 0.10% (1.16 mV) of the 1.2 V supply on the workload of the testbench
-(26.4 mW at typical). The limit of 3% covers the block and the chip together,
-since their drops add, so the chip's grid down to the block's straps may drop at
-most 2.9% (34.8 mV).
+supplies, is 0.13% (1.56 mV, VSS) of the 1.2 V supply on the workload of the
+testbench (11.36 mW at typical). The limit of 3% covers the block and the chip
+together, since their drops add, so the chip's grid down to the block's straps
+may drop at most 2.87% (34.4 mV).
 
 Fill and density
 ----------------
@@ -393,9 +434,9 @@ drop comments, so the blockages themselves are what a router obeys). The block
 draws nothing on TopMetal2, so the kit's global TopMetal2 minimum (TM2.c, 25%) is
 met by the chip's TopMetal2 grid and fill over the block.
 
-The block's densities, measured on the release GDS by ``make density`` in run 015, are below,
+The block's densities, measured on the GDS of run 023 by ``make density``, are below,
 in percent. Windows are 800 um squares stepped by 400 um from the lower left, with
-a last row and column flush with the top and right edges (15 windows).
+a last row and column flush with the top and right edges (8 windows).
 
 .. list-table::
    :header-rows: 1
@@ -406,44 +447,44 @@ a last row and column flush with the top and right edges (15 windows).
      - Highest window
      - Kit limits, global / window
    * - Activ
-     - 35.87
-     - 35.57
-     - 36.78
+     - 37.29
+     - 36.97
+     - 37.36
      - 35 to 55 / 25 to 65
    * - GatPoly
-     - 22.40
-     - 20.58
-     - 24.61
+     - 19.22
+     - 18.43
+     - 20.94
      - at least 15 / none
    * - Metal1
-     - 40.85
-     - 40.09
-     - 42.78
+     - 42.95
+     - 41.66
+     - 45.84
      - 35 to 60 / 25 to 75
    * - Metal2
-     - 35.29
-     - 30.44
-     - 37.06
+     - 38.65
+     - 37.84
+     - 41.02
      - 35 to 60 / 25 to 75
    * - Metal3
-     - 35.98
-     - 29.37
-     - 39.78
+     - 39.53
+     - 37.49
+     - 43.16
      - 35 to 60 / 25 to 75
    * - Metal4
-     - 37.21
-     - 29.12
-     - 41.72
+     - 39.71
+     - 36.17
+     - 43.48
      - 35 to 60 / 25 to 75
    * - Metal5
-     - 37.76
-     - 30.39
-     - 41.48
+     - 40.27
+     - 35.15
+     - 46.16
      - 35 to 60 / 25 to 75
    * - TopMetal1
-     - 43.63
-     - 41.88
-     - 45.13
+     - 47.63
+     - 45.92
+     - 49.09
      - 25 to 70 / none
    * - TopMetal2
      - 0
@@ -452,9 +493,9 @@ a last row and column flush with the top and right edges (15 windows).
      - 25 to 70 / none, the chip's
 
 A chip window that straddles the block's edge sees the block's figures on the
-block's share of the window. Activ is the tightest layer: its fill lies only in
-the die margin and the SRAM halos, so the block's 0.9 point above the global
-minimum leaves the chip little to borrow.
+block's share of the window. Every layer that the block owns lies at least 2.29
+points above its global minimum (Activ, 37.29%), and the lowest window is Metal5's,
+10.15 points above the window minimum.
 
 Resets
 ------
