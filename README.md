@@ -20,20 +20,29 @@ counters. The block is one flat level on IHP SG13G2.
 | 1.1 | d2fcb3b | runs/015_release_build.rst | metal and Activ fill; timing models with the constraints' driver |
 | 1.2 | a60186f | runs/017_release_build.rst | ECO 1 on release 1.1: lane map 5 frames from the spare lane, odd output parity, zero idle word |
 | 2.0 | f4029a4 | runs/020_release_build.rst | release 1.2's function in a new layout for lower power: 11.1 mW on the workload run, 4.4 mW in the clock trees |
+| 3.0 | 7e08e38 | runs/023_release_build.rst | release 2.0's design in the next chip's 1,880 x 1,175 um slot: 11.4 mW, 4.5 mW in the clock trees, clock-pin slew 117 ps |
 
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
 
-**The main line is on its way to release 3.0 and is not a release.** Release 3.0
-is release 2.0's design in the next tracker chip's slot of 1,880 x 1,175 um
-(2,209,000 um2, 21.6% less than release 2.0's die): the same RTL, function,
-clocks, modes, constraints, scan structure, pin order, pin sides and supply pin
-scheme, with a new floorplan, power grid, placement, clock trees, routing and
-fill. The specification's limits for it are in `signoff/palila_rdm.limits.toml`
-(die in the slot, at most 12.0 mW on the workload run and 4.8 mW in the clock
-trees, clock-pin slew at most 135 ps at typical), and what the main line does
-not meet yet stands in `signoff/pending`. Release 2.0 is commit f4029a4 and is
-rebuilt from it.
+**Release 3.0, commit 7e08e38, signed off by sign-off; one view check fails.**
+Release 3.0 is release 2.0's design in the next tracker chip's slot of 1,880 x
+1,175 um (2,209,000 um2, 21.6% less than release 2.0's die): the same RTL,
+function, clocks, modes, constraints, scan structure, pin order, pin sides and
+layers and supply pin scheme, with a new floorplan, power grid, placement, clock
+trees, routing and fill (doc/plan.rst, Release 3.0). The slot replaces the 53%
+starting-utilization rule for this derivative: the netlist fills 68.24% of the
+core at the floorplan and 72.1% once placed and routed. A fresh checkout of commit
+7e08e38 with an empty build folder gave, by `make signoff SIGNOFF_FLAGS=--release`
+(runs/023_release_build.rst), SIGNOFF PASS with every project check passing, at
+11.36 mW on the workload run, 4.53 mW in the clock trees and a clock-pin slew of
+117 ps at typical, against the specification's 12.0 mW, 4.8 mW and 135 ps. Every
+layer that the block owns is at least one point above its density minimum. One
+hand-off view check fails: in the timing models at typ and fast, the setup of
+`cfg_capture` to `cfg_clk` is 12.1 and 6.9 ps shorter than flat timing gives,
+beyond the check's tolerance of about 2 ps (doc/integration.rst, Using the timing
+models). Release 3.0 is not a drop-in for release 2.0, which stays at commit
+f4029a4.
 
 **Release 2.0, commit f4029a4, signed off.** Release 2.0 has release 1.2's function and port
 timing in a new layout that is a drop-in for release 1.2: the outline, pins and
@@ -75,39 +84,59 @@ fills the layers it owns, and `make density` gives their measured densities
 
 ## Targets and results
 
-Release 1.2's figures are from run 017 and release 2.0's from run 020, unless the
+Release 1.2's figures are from run 017, release 2.0's from run 020 and release 3.0's from
+run 023 (its recording build, whose layout the release build reproduced), unless the
 source column names another run.
 
-| Target | Specification | Release 1.2 | Release 2.0 | Source |
-|---|---|---|---|---|
-| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | sign-off `slack` |
-| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | sign-off `slack` |
-| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | `make fill-timing` |
-| Power on the workload run, typical | at most 19.0 mW | 26.43 mW | 11.12 mW | sign-off `power`, goal `power_mw` |
-| Power in the clock trees | at most 6.0 mW | 10.71 mW | 4.35 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
-| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | `make check-clock-latency` |
-| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | `make check-sram-clock` |
-| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | bench `workload` |
-| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
-| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | bench and unit benches |
-| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | sign-off `size` |
-| Utilization | 53% at the floorplan | 58.5% placed and routed | 56.1% | sign-off `placement` |
-| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | sign-off `goals`; `make check-floorplan-final` |
-| Static IR drop | 3% per rail | 0.10% | 0.07% | sign-off `ir` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | sign-off `drc`, `lvs`, `antenna` |
-| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | `make density` |
-| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | sign-off `coverage`, `mutants`; doc/verification.rst |
-| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | `make check-chains-final`, `make scan-shift` |
-| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | `make test-checks`, `make check-macros-final` |
-| Clock slew at typical | 150 ps at register clock pins | 85 ps | 145 ps | sign-off `clocks` |
-| clk skew at slow | | 0.28 ns | 0.52 ns | sign-off `clocks`, `make reports` |
-| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | `make check-views`, `make check-lef` |
+| Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | sign-off `slack` |
+| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | sign-off `slack` |
+| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.308 ns, +0.034 ns | `make fill-timing` |
+| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for release 3.0 | 26.43 mW | 11.12 mW | 11.36 mW | sign-off `power`, goal `power_mw` |
+| Power in the clock trees | at most 6.0 mW; 4.8 mW for release 3.0 | 10.71 mW | 4.35 mW | 4.53 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
+| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | `make check-clock-latency` |
+| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | `make check-sram-clock` |
+| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | bench `workload` |
+| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
+| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | bench and unit benches |
+| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | sign-off `size` |
+| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | sign-off `placement` |
+| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | sign-off `goals`; `make check-floorplan-final` |
+| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | sign-off `ir` |
+| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | sign-off `drc`, `lvs`, `antenna` |
+| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make density` |
+| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 100%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants`; doc/verification.rst |
+| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | `make check-chains-final`, `make scan-shift` |
+| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | `make test-checks`, `make check-macros-final` |
+| Clock slew at typical | 150 ps at register clock pins; 135 ps for release 3.0 | 85 ps | 145 ps | 117 ps (limit 135 ps) | sign-off `clocks` |
+| clk skew at slow | | 0.28 ns | 0.52 ns | sign-off `clocks`, `make reports` | | 0.55 ns
+| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
+| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; every arc within the summed tolerance at slow; at typ and fast one arc outside (`cfg_capture` setup 12.1 and 6.9 ps short in the model), so `make check-views` fails; LEF with release 2.0's pins in the slot | `make check-views`, `make check-lef` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
 
 ## Closed, open and unchecked
+
+Closed in release 3.0:
+
+- The die is in the slot, and the power bars of the derivative are met (11.36 mW,
+  4.53 mW in the clock trees), as is the clock-pin slew limit of 135 ps at typical
+  (117 ps; 192 ps at slow and 72 ps at fast, where no limit applies).
+- The floorplan was kept after trial global routes without overflow in the centre
+  gap, the channel or the south band (runs/022), and the floorplan check holds the
+  built design to a reference written from the plan's figures, refusing a moved
+  bank and moved straps. The LEF check holds release 2.0's pins, sides and order
+  and the slot's size, and refuses swapped pins and a pin on the wrong side.
+- Every owned layer is at least one point above its global density minimum, and
+  `make density` fails where one is not (`make check-density-cases`).
+- `make ci` runs the unit benches, among them the elastic buffer's, which is the
+  one test that catches the seed 3 survivor of release 2.0 (`read_code`'s clear
+  under `read_hold`). The four-state simulation drives link traffic through every
+  port after reset and after port resets, and refuses its bad inputs.
+- The link windows, boundary times and view-check differences of the integration
+  notes are measured on release 3.0's layout.
 
 Closed in release 2.0:
 
@@ -129,41 +158,41 @@ Closed in release 2.0:
 
 Open or unchecked:
 
-- `clk`'s mean latency is 0.052 ns (slow) and 0.067 ns (fast) below release 1.2's,
-  within the 0.1 ns allowed but using more than half of it.
-- The clock-pin slew at typical is 145 ps against the limit of 150 ps, since the
-  leaves were sized down to 0.2 ns of slew at slow.
-- `clk`'s flops spread over 0.52 ns at slow (0.24 ns in the baseline): the tree
-  stage balances early branches towards the latest tenth of the sinks, not the
-  latest, and the SRAMs clock about 0.45 ns ahead of the bank data registers on
-  purpose. Every group's timing is positive, and the port registers are within
-  sign-off's limits.
-- The locked bench gained no test for the pair slots' corner cases or the clock
-  gates; the proof, the twelve runs and the unit benches stand for them. The
-  four-state simulation now drives link traffic and takes framing-error entries
-  with unknown data after the first reset and after port resets (Palila-RDM
-  verification, Release 3.0), on the RTL and the synthesized netlist only.
-- A new mutant survives in one draw (seed 3): `read_code` left out of the clear
-  under `read_hold`. Sign-off does not run the unit benches, and only the elastic
-  buffer's unit bench catches it; `make ci` runs that bench at every landing.
-- The tree-stage power estimate (`make cts-power`) counts the subtrees of gates
-  that the recorded netlist did not have at the full clock rate, so it is an upper
-  bound on the gated netlist.
-- Hold at fast is +0.026 ns, from the ECO stage's delay cells at every endpoint
-  below 0.05 ns.
-- The port clock trees are not balanced by the project's step, as in release
-  1.2 (up to 0.27 ns of spread at slow, `p0_clk`).
+- `make check-views` fails on release 3.0's views: the setup arc of `cfg_capture`
+  (rising) to `cfg_clk` in the typ and fast models is 12.1 and 6.9 ps shorter than
+  flat timing, against tolerances of 1.9 and 1.7 ps. Flat timing finds its largest
+  setup at `u_config_ring.ring[17]`, whose clock arrives about 0.09 ns before the
+  other ring registers' at typ, and the model carries the figure of
+  `u_config_ring.ring[8]`. At slow every arc is within tolerance. Not fixed; the
+  integration notes tell the chip to add the difference or time the ring flat.
+- Hold at fast is +0.009 ns (sign-off), at an SRAM data input whose hold time the
+  ECO stage's delay cells covered to 0.05 ns in its own extraction.
+- `clk`'s flops spread over 0.55 ns at slow (0.52 ns in release 2.0), and the
+  port clock trees are not balanced by the project's step (up to 0.30 ns at slow,
+  `p2_clk`).
+- The fill on Metal1 to Metal3 lies at the kit's smallest spacing of 0.42 um, so it
+  adds more capacitance than release 2.0's. Sign-off's extraction does not see the
+  fill; the project's grounded-fill estimate (`make fill-timing`) gives a worst
+  setup of +0.308 ns and a worst hold of +0.034 ns with it.
+- Only release 2.0's arrangement and two grid pitches were tried for the slot; a
+  narrower channel and moved lower pairs were argued against, not run.
+- pdngen draws one short VDD strap on TopMetal1 in the lower row's centre gap at
+  the 151.2 um pitch; the floorplan reference lists it. In each bank one VDD
+  Metal5 strap is cut short between two VDD TopMetal1 straps; the floorplan check
+  does not judge strap length.
+- The static drop figures of the grid trials (`make ir-estimate`) are the
+  project's estimate with the tool's default activity; sign-off's figure is 0.13%.
+- The estimate of run 021 predicted Metal2 to Metal4 at about 34% with release
+  2.0's fill settings; the first build of the slot measured 29.9 to 33.8%, which
+  set the new settings. Release 2.0's own GDS fails the new density margin (Activ
+  35.34%, Metal2 35.45%, Metal3 35.83%); its own commit keeps its checks.
+- The four-state simulation runs on the RTL and the synthesized netlist, not on
+  the final netlist.
 - The kit's density rules are not checked on the block by sign-off. TM2.c (the
   global TopMetal2 minimum of 25%) and the windows that straddle the block's edge
   must be met in the chip's run; the block draws 0% on TopMetal2.
-- Activ and Metal2 lie 0.3 and 0.5 points above their global minimums of 35%
-  (run 020). Activ fill can only go where no cell lies, so a larger layout or more
-  routing blockage can take either under; `make density` reports both after each
-  build.
 - The LEF's statement that leaves TopMetal2 to the chip is a comment, which LEF
   readers drop; the integration notes say the same.
-- Sign-off's extraction does not see the fill. The timing with fill rests on the
-  project's own extraction with every fill shape tied to ground, an estimate.
 - The timing models hold only for the driver that the constraints assume
   (sg13g2_buf_4, or the same slew) at each input (doc/integration.rst).
 - The SRAMs are the kit's black boxes in LVS, and their timing comes from the
@@ -173,14 +202,14 @@ Open or unchecked:
 - No chip-level timing beyond the view check's small top has been run with the
   views.
 - The bad inputs of the scan shift and four-state checks, of the view checks, of
-  the fill check and of the power breakdown run outside CI.
+  the fill check, of the density check and of the power breakdown run outside CI.
 - A release run of sign-off leaves the kit's extra DRC rules out at this size;
-  they ran and passed in the recording build of run 020 on the same layout. A
+  they ran and passed in the recording build of run 023 on the same layout. A
   release run cannot write the record, so the record is renewed by a run of its
   own (`--record`) on the same layout.
 - Release 1.2's own open items (the ECO's rerouted-net goal, the bench's looser
   rule for framing errors after a port reset) stay with its commit; the second
-  also holds for the locked bench of release 2.0.
+  also holds for the locked bench.
 
 ## Using the repository
 
@@ -191,7 +220,7 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | testbench, mutants and coverage under sign-off, the deserializer proof and its bad inputs, the flow through scan stitching, the floorplan, macro and chain checks, the checks' own bad-input tests, and `signoff --early` on the placed database |
+| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation, the LEF check's bad inputs, and `signoff --early` on the placed database |
 | `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan, 512x64, chains, fill placement and its bad input, timing with fill, scan shift, four-state reset, the LEF abstract against release 2.0's pins and the slot, and the SRAM clock against the bank data registers); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/views` (doc/release.rst) |
 | `make check-views` | each view against the final layout and flat timing |
@@ -206,7 +235,10 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | `make power-breakdown`, `make check-power-cases` | sign-off's power of the final layout by clock tree part, flop unit and clock gate, with the ungated flops that load in few cycles (`scripts/power_breakdown.tcl` and `.py`); the breakdown on bad inputs, each of which must fail |
 | `make cts-power`, `make grt-power` | the clock and total power of the tree or global-route database on a sign-off run's workload activity (`ACTIVITY`), to judge a tree before routing |
 | `make reports` | clock insertion delay and skew per corner and mode, and the worst paths of each group |
-| `make density` | each layer's global density and its lowest and highest 800 um window, without and with fill |
+| `make density` | each layer's global density and its lowest and highest 800 um window, without and with fill; fails where a layer with fill is less than one point above its global minimum or a window is outside the kit's limits |
+| `make check-density-cases` | the density check on small generated layouts, one good and three bad, each bad one refused |
+| `make floorplan-trial` | band densities, pin-to-bank distances, overflow by layer and region and a congestion picture, on the placed and globally routed databases |
+| `make ir-estimate` | each rail's static drop on the tree database with the tool's default activity, to compare grids before routing |
 | `make fill-timing` | the worst path of each group with the fill tied to ground in an extraction of its own |
 | `make bench` | `signoff run signoff/palila_rdm.toml --only lock,design,bench` |
 | `make place` | synthesis (ORFS) and the project's own stages through detailed placement |
