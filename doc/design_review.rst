@@ -636,3 +636,69 @@ started, on the requirements and the plan only, by a reviewer with no part in it
        and the LEF is compared with release 1.2's.
      - ``make check-floorplan-final``, ``make check-floorplan-cases`` (a bank moved
        10 um, a Metal5 strap moved 2 um, each refused), ``make check-lef``
+
+Release 3.0: plan
+-----------------
+
+The release 3.0 plan (Palila-RDM plan, Release 3.0) was reviewed before the
+floorplan was kept, on the requirements and the plan only, by a reviewer with no
+part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - In the slot the floorplan netlist fills about 68% of the core, while the
+       requirements size the outline from 53% starting utilization, and no
+       accepted ``EB_DEPTH`` comes near 53%. The south band shrinks from about 1.6
+       to 1.11 mm2.
+     - high
+     - The plan states that the slot replaces the 53% rule for this derivative
+       only, releases 1.0 to 2.0 keep it, and each run gives the utilization it
+       measures; the south band's density is judged at placement and global
+       route before the floorplan is kept.
+     - the floorplan stage's print (68.24%), ``make floorplan-trial`` and the
+       trial global routes (run 022); the floorplan check's utilization record
+   * - R3-2
+     - The clock-slew margin of 135 ps is set at typical, while the requirements
+       ask for clock slew at every corner where the constraints limit the
+       clock-path transition.
+     - medium, in part rejected
+     - The constraints set no clock-path transition limit, and sign-off's
+       clock-pin slew limit is defined at typical, so the margin stays there; the
+       run record gives the slew at slow and fast.
+     - sign-off's ``clocks`` under the locked 135 ps; the ``pin_slew`` rows of
+       ``make reports`` at each corner (run 023)
+   * - R3-3
+     - The cells and banks keep their Activ while the lost area was fill, so the
+       Activ density can fall under 35% in the smaller die.
+     - medium
+     - Release 2.0's density is split by cells, banks and fill before the
+       floorplan is kept, the fill targets a point above each minimum, and
+       ``make density`` fails under that margin. The metal layers, not Activ,
+       turned out short with release 2.0's fill settings, and the fill was set
+       again.
+     - run 021 (split and estimate), ``make density`` and
+       ``make check-density-cases`` on the release build (run 023)
+   * - R3-4
+     - The plan's first core was off the site and row grid, so a floorplan check
+       written from its figures would fail.
+     - low
+     - The core is 3,832 sites by 298 rows, 1,839.36 x 1,126.44 um, with 20.48 um
+       east and 25.88 um north.
+     - the floorplan stage's grid check; ``make check-floorplan-final`` against
+       ``flow/reference/floorplan_r30.txt``
+   * - R3-5
+     - The trigger for a trial global route was stated both as a core narrower
+       than about 1,820 um and as a centre gap below 150 um, which disagree for
+       the slot's core.
+     - low
+     - The trigger is a centre gap below 150 um, and the slot's 132.5 um gap got
+       its trial global route before the floorplan was kept.
+     - run 022
