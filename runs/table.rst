@@ -234,3 +234,48 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 858,142
+   * - :doc:`021 <021_slot_density>`
+     - 9cce886
+     - density split of release 2.0's GDS and its estimate in the slot
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`022 <022_slot_floorplan>`
+     - e055084
+     - floorplan trial 1 in the slot, global route
+     - +1.298
+     - 0
+     - +0.031
+     - 0
+     -
+     - 851,830
+   * - :doc:`022 <022_slot_floorplan>`
+     - 11995ba
+     - grid trial 2 (TopMetal1 at 151.2 um), global route before repair, stopped
+     - +1.310
+     - 0
+     - -0.234
+     - 0
+     -
+     - 850,313
+   * - :doc:`023 <023_release_build>`
+     - eb65d69
+     - first full build in the slot: every sign-off bar met, Metal2 to Metal5 under 35% with release 2.0's fill, setup +0.247 ns after routing
+     - +0.242
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 855,457
+   * - :doc:`023 <023_release_build>`
+     - 7e08e38
+     - release 3.0, recording build: sign-off passed but for the old record, 11.36 mW (4.53 in the clock trees), slew 117 ps
+     - +0.855
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 855,466
