@@ -52,10 +52,10 @@ For the chip it differs from release 1.2 in the following ways:
 * The port clocks reach their flops 0.02 to 0.08 ns earlier at slow than in
   release 1.2, and ``cfg_clk`` 0.06 ns earlier.
 
-The tables of this document give release 2.0's clock figures. The link windows
-at the pins, the boundary times and the view-check differences below were measured
-on release 1.1 and not again on release 2.0; the timing models of release 2.0 are
-written and checked by the same targets (run 020).
+The tables of this document give release 3.0's figures. Release 2.0's clock
+figures are in its run record (run 020), and its link windows, boundary times and
+view-check differences were not measured on its own layout (release 1.1's stood in
+for them); its timing models were written and checked by the same targets.
 
 Release 1.2
 -----------
