@@ -144,7 +144,7 @@ runs/layout.png: $(PNR_DIR)/6_final.gds scripts/layout_picture.py
 # the south-west corner of the lower west bank: its Metal4 pins, and the Metal4 and Activ fill round it
 runs/fill_detail.png: $(PNR_DIR)/6_final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=1000 \
-		-rd window="0 730 150 830" -rd shown="Metal4.drawing Metal4.filler Activ.filler"
+		-rd window="0 576 150 676" -rd shown="Metal4.drawing Metal4.filler Activ.filler"
 
 floorplan: $(PNR_DIR)/2_3_pdn.odb
 
