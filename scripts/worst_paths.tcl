@@ -80,6 +80,10 @@ foreach cell [all_registers -clock clk -cells] {
     }
 }
 set ring_flops [all_registers -clock cfg_clk -cells]
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+if {![llength $clock_gates]} {
+    error "worst_paths: no clock gates"
+}
 set port_flops [all_registers -clock {p0_clk p1_clk p2_clk p3_clk} -cells]
 set common [list -path_delay $delay -sort_by_slack]
 
@@ -88,6 +92,7 @@ puts $out "# worst $delay paths, $corner corner, $mode mode: slack ns, logic lev
 report_group $out "ten worst" [find_timing_paths {*}$common -group_path_count 10 -endpoint_path_count 1] 10
 set groups [list \
     "clk register to register" [list -from $clk_flops -to $clk_flops] \
+    "clock gate enables" [list -to $clock_gates] \
     "port link inputs" [list -from [get_ports {p*_frame p*_lane*}]] \
     "port clock domains" [list -from $port_flops -to $port_flops] \
     "hit bus inputs" [list -from [get_ports {hit_valid hit_data*}]] \
