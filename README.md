@@ -173,7 +173,10 @@ Open or unchecked:
 - The fill on Metal1 to Metal3 lies at the kit's smallest spacing of 0.42 um, so it
   adds more capacitance than release 2.0's. Sign-off's extraction does not see the
   fill; the project's grounded-fill estimate (`make fill-timing`) gives a worst
-  setup of +0.308 ns and a worst hold of +0.034 ns with it.
+  setup of +0.308 ns and a worst hold of +0.034 ns with it. The release commit's
+  groups leave out the clock-gate enables, where sign-off's worst setup lies; a
+  group added after it measured that path at +0.191 ns with the fill (+0.855 ns
+  without).
 - Only release 2.0's arrangement and two grid pitches were tried for the slot; a
   narrower channel and moved lower pairs were argued against, not run.
 - pdngen draws one short VDD strap on TopMetal1 in the lower row's centre gap at
