@@ -502,7 +502,12 @@ buffer bench failed at every depth from 16 to 32, at 32 with "FAIL not full
 after 32 words, level 31", and ``make unit`` on that copy at depth 24 exited
 non-zero. A different edit,
 in which ``read_code`` only keeps its value while ``read_hold`` is set, passed
-the bench at every depth.
+the bench at every depth, so the unit bench has no test that tells a held
+``read_code`` from a cleared one.
+
+On release 3.0's recording build (run 023) sign-off's own draw gave 100% line and
+branch coverage and caught 30 of 30 mutants and 20 of 20 control mutants; the
+RTL is release 2.0's.
 
 Known limits
 ------------

@@ -191,6 +191,10 @@ Open or unchecked:
   35.34%, Metal2 35.45%, Metal3 35.83%); its own commit keeps its checks.
 - The four-state simulation runs on the RTL and the synthesized netlist, not on
   the final netlist.
+- An edit of the elastic buffer in which `read_code` keeps its value while
+  `read_hold` is set, in place of being cleared, passes the elastic buffer's
+  unit bench at every depth; the seed 3 survivor itself (the next code loaded)
+  is caught. No test was added for the held value.
 - The kit's density rules are not checked on the block by sign-off. TM2.c (the
   global TopMetal2 minimum of 25%) and the windows that straddle the block's edge
   must be met in the chip's run; the block draws 0% on TopMetal2.
