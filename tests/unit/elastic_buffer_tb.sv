@@ -259,12 +259,50 @@ module elastic_buffer_tb;
         popping = 1'b0;
     endtask
 
+    // a port reset alone with the read pointer half way round its code. a read code
+    // left over from before the reset would then look like a full buffer to the
+    // write side, which drops every word that follows.
+    task automatic check_port_reset_half_way();
+        start_up();
+        popping = 1'b1;
+        received = 0;
+        for (int k = 0; k < EB_DEPTH; k++)
+            write_word({1'b0, 8'h3c, 32'hcafe0000 + 32'(k)});
+        #200.0;
+        if (received != EB_DEPTH || expected.size() != 0) begin
+            $display("FAIL %0d of %0d words read before the port reset", received, EB_DEPTH);
+            errors++;
+        end
+
+        link_rst_n = 1'b0;
+        #400.0;
+        @(negedge port_clk);
+        link_rst_n = 1'b1;
+        #400.0;
+        if (u_dut.write_hold || u_dut.full || u_dut.write_level != 6'd0) begin
+            $display("FAIL write side at level %0d, full %b after a port reset %0d words into the code",
+                     u_dut.write_level, u_dut.full, EB_DEPTH);
+            errors++;
+        end
+
+        received = 0;
+        for (int k = 0; k < 4; k++)
+            write_word({1'b0, 8'hc3, 32'hf00d0000 + 32'(k)});
+        #200.0;
+        if (received != 4 || expected.size() != 0) begin
+            $display("FAIL %0d of 4 words after a port reset %0d words into the code", received, EB_DEPTH);
+            errors++;
+        end
+        popping = 1'b0;
+    endtask
+
     initial begin
         start_up();
         check_pointer_sequence();
         check_fill_levels();
         start_up();
         check_fill_stopped();
+        check_port_reset_half_way();
         check_reset(1'b1);
         check_reset(1'b0);
         if (errors != 0)
