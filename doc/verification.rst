@@ -500,10 +500,23 @@ On a copy of the RTL with the seed 3 survivor of release 2.0 (``read_code``
 loaded with the next code instead of 0 while ``read_hold`` is set), the elastic
 buffer bench failed at every depth from 16 to 32, at 32 with "FAIL not full
 after 32 words, level 31", and ``make unit`` on that copy at depth 24 exited
-non-zero. A different edit,
-in which ``read_code`` only keeps its value while ``read_hold`` is set, passed
-the bench at every depth, so the unit bench has no test that tells a held
-``read_code`` from a cleared one.
+non-zero.
+
+A different edit, in which ``read_code`` only keeps its value while ``read_hold``
+is set, passed the bench as it stood, but it can be seen at the ports. A core
+reset clears ``read_code`` in both versions. A port reset alone raises
+``read_hold`` through ``write_request`` instead, and the edit leaves the last read
+code on the crossing. When the hold ends the write side restarts at its first
+index against that stale code. If the read side had taken exactly ``EB_DEPTH``
+words, or that number plus a multiple of twice the depth, the write side sees a
+full buffer and drops every word. No load can follow to correct the code, so the
+port delivers no word until the next core reset. The bench now resets the port alone
+after ``EB_DEPTH`` words have passed through and then sends four words. On a copy
+of the RTL with the edit it failed at every depth from 16 to 32, at 24 with
+"FAIL write side at level 24, full 1 after a port reset 24 words into the code",
+followed by the buffer's own assertion that a word never meets a full buffer. The
+seed 3 survivor still fails at every depth, and the real RTL passed all 17 depths
+in 3 min 25 s.
 
 On release 3.0's recording build (run 023) sign-off's own draw gave 100% line and
 branch coverage and caught 30 of 30 mutants and 20 of 20 control mutants; the
