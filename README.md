@@ -133,7 +133,9 @@ Closed in release 3.0:
   `make density` fails where one is not (`make check-density-cases`).
 - `make ci` runs the unit benches, among them the elastic buffer's, which is the
   one test that catches the seed 3 survivor of release 2.0 (`read_code`'s clear
-  under `read_hold`). The four-state simulation drives link traffic through every
+  under `read_hold`), and a test added to it catches a `read_code` held, not
+  cleared, through `read_hold`, which stops the port after a port reset at
+  `EB_DEPTH` words. The four-state simulation drives link traffic through every
   port after reset and after port resets, and refuses its bad inputs.
 - The link windows, boundary times and view-check differences of the integration
   notes are measured on release 3.0's layout.
@@ -191,10 +193,6 @@ Open or unchecked:
   35.34%, Metal2 35.45%, Metal3 35.83%); its own commit keeps its checks.
 - The four-state simulation runs on the RTL and the synthesized netlist, not on
   the final netlist.
-- An edit of the elastic buffer in which `read_code` keeps its value while
-  `read_hold` is set, in place of being cleared, passes the elastic buffer's
-  unit bench at every depth; the seed 3 survivor itself (the next code loaded)
-  is caught. No test was added for the held value.
 - The kit's density rules are not checked on the block by sign-off. TM2.c (the
   global TopMetal2 minimum of 25%) and the windows that straddle the block's edge
   must be met in the chip's run; the block draws 0% on TopMetal2.
