@@ -155,6 +155,31 @@ now pads 0.26 mW more: the root no longer carries release 1.2's latency, which
 had lifted the early branches with it, and the leaves sized for 0.16 ns and the
 balancing buffers raised for slew add the rest.
 
+.. list-table:: Clock tree cells by type, gates and the port clocks' inverters included (``make power-breakdown``)
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0
+     - Release 3.0
+   * - ``clk``
+     - 192 buf_8, 81 buf_4, 858 buf_2, 97 slgcp_1
+     - 6 buf_16, 191 buf_8, 95 buf_4, 876 buf_2, 97 slgcp_1
+   * - ``p0_clk``
+     - 49 buf_8, 330 buf_4, 88 buf_2, 32 slgcp_1, 7 inv_1
+     - 53 buf_8, 286 buf_4, 29 buf_2, 32 slgcp_1, 7 inv_1
+   * - ``p1_clk``
+     - 51 buf_8, 317 buf_4, 69 buf_2, 32 slgcp_1, 7 inv_1
+     - 54 buf_8, 314 buf_4, 28 buf_2, 32 slgcp_1, 7 inv_1
+   * - ``p2_clk``
+     - 51 buf_8, 342 buf_4, 68 buf_2, 32 slgcp_1, 7 inv_1
+     - 63 buf_8, 302 buf_4, 27 buf_2, 32 slgcp_1, 7 inv_1
+   * - ``p3_clk``
+     - 50 buf_8, 326 buf_4, 90 buf_2, 32 slgcp_1, 7 inv_1
+     - 60 buf_8, 275 buf_4, 33 buf_2, 32 slgcp_1, 7 inv_1
+   * - ``cfg_clk``
+     - 28 buf_8, 14 buf_4, 96 buf_2, 1 slgcp_1
+     - 26 buf_8, 13 buf_4, 83 buf_2, 1 slgcp_1
+
 .. list-table:: Clock insertion delay, mean / spread over the flops (ns), and clock-pin slew, highest (ps)
    :header-rows: 1
 
