@@ -26,6 +26,11 @@ Palila-RDM releases
      - run 020
      - release 1.2's function in a new layout for lower power, a drop-in for
        release 1.2
+   * - 3.0
+     - 7e08e38
+     - run 023
+     - release 2.0's design in the next chip's 1,880 x 1,175 um slot, not a
+       drop-in for release 2.0
 
 Each release is rebuilt by ``make signoff`` (with ``SIGNOFF_FLAGS=--release``) on a
 checkout of its commit, with an empty build folder. From release 2.0 on, the main
@@ -33,6 +38,81 @@ line holds release 1.2's function in its sources: the ECO's patched RTL, bench,
 reference model and scan-shift bench are the files in ``rtl/``, ``tb/``, ``model/``
 and ``tests/scan/``, and the ECO's patches, steps and second sign-off level are
 found only in release 1.2's commit.
+
+Release 3.0
+-----------
+
+Release 3.0 of Palila-RDM is release 2.0's design in the next tracker chip's slot
+of 1,880 x 1,175 um, built from commit 7e08e38. The RTL, the function, the clocks,
+modes and constraints, the scan structure, the pin order files, the pin sides
+and layers and the supply pin scheme are release 2.0's. The floorplan, power
+grid, placement, clock trees, routing and fill are new (Palila-RDM plan, Release
+3.0):
+
+* the core is 3,832 sites by 298 rows, and release 2.0's two rows of banks stand
+  in it with a 132.5 um centre gap, kept after trial global routes (run 022);
+* the TopMetal1 straps, which are the supply pins, are at twice release 2.0's
+  pitch, 151.2 um;
+* the tree stage no longer makes ``clk``'s latency up to release 1.2's, sizes the
+  leaves for 0.16 ns of slew at slow and raises any clock buffer whose sinks see
+  more;
+* the fill on Metal1 to Metal3 takes the kit's smallest spacing and shapes of 1 to
+  5 um in eight sizes, and Metal4 and Metal5 come closer to drawn metal, so that
+  every layer that the block owns lies a point or more above its minimum;
+* the ECO stage holds setup to 0.9 ns, for the capacitance of the closer fill,
+  which sign-off's extraction does not see.
+
+The slot replaces the 53% starting-utilization rule for this release: the
+netlist fills 68.24% of the core at the floorplan and 72.07% after routing. On
+the workload run at typical, release 3.0 takes 11.36 mW (release 2.0: 11.12),
+4.53 mW of it in the clock trees (4.35), against the bars of 12.0 and 4.8 mW, and
+its clock-pin slew at typical is 117 ps (145 ps) against 135 ps. It is not a
+drop-in for release 2.0, which keeps its views and is rebuilt from commit
+f4029a4.
+
+A fresh checkout of commit 7e08e38, with its build folder on an empty cache
+folder and eight threads, ran ``make signoff SIGNOFF_FLAGS=--release`` (run 023):
+SIGNOFF PASS with 30 checks passed, the record among them, and every project check
+of ``make signoff`` passing. Its routed, ECO and final databases are byte for byte
+those of the recording build that wrote the record. One check of the hand-off
+views fails: the setup of ``cfg_capture`` to ``cfg_clk`` in the timing models at
+typ and fast is shorter than flat timing gives by more than the check's tolerance
+(Palila-RDM integration notes, Using the timing models).
+
+Checks of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/palila_rdm.toml --release`` (from ``make signoff``)
+     - SIGNOFF PASS: 30 checks passed, record 18 of 18, goals 7 of 7 (die
+       2,209,000 um2, ``power_mw`` 11.36, ``clock_power_mw`` 4.53), clock-pin slew
+       116.83 ps at typical
+   * - floorplan and LEF (``check-floorplan-final``, ``check-lef``)
+     - die, core, banks, straps, the centre gap's short VDD strap and pin sides
+       and order as ``flow/reference/floorplan_r30.txt``; the abstract's pins with
+       release 2.0's names, directions, layers, sides and order, in the slot
+   * - SRAM clock (``check-sram-clock``)
+     - bank data registers 0.467 ns behind the SRAMs at slow
+   * - fill, timing with fill, density
+     - fill placement passed and its bad database refused; every group positive
+       with the fill tied to ground (+0.308 ns setup, +0.034 ns hold; the
+       clock-gating checks are not among the groups); every owned layer at least
+       one point above its minimum (Activ 37.29%, the lowest), every window within
+       limits, TopMetal2 0%
+   * - scan chains, scan shift, four-state reset, 512x64 exclusion
+     - eight chains of release 2.0's lengths, each shifting its exact length; the
+       four-state simulations of RTL and netlist, with link traffic on every
+       port, passed; no 512x64 name anywhere
+   * - hand-off views (``make check-views``, ``make check-views-cases``)
+     - 26 views; at slow all 592 functional and 597 shift arcs within the
+       tolerance; at typ and fast one arc outside in each mode, the setup of
+       ``cfg_capture`` (rising) to ``cfg_clk``, 12.1 and 6.9 ps short in the model,
+       so ``make check-views`` fails; LEF, pin orders and GDS as the final layout;
+       every edited view refused (8 of 8)
 
 Release 2.0
 -----------

@@ -323,3 +323,50 @@ figure). The LEF check passed with release 2.0's pins in the slot.
 
 Release build
 -------------
+
+A fresh clone of commit 7e08e38, with ``build`` linked to an empty folder under
+``/var/cache`` and the thread count pinned at eight, ran
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``: exit 0 in 4,402 s
+(tree 269 s, global route 203 s, detailed route 1,224 s, ECO 922 s). The routed,
+fill, ECO and final databases and the final DEF are byte for byte the recording
+build's, and the GDS differs from it only in its header's date.
+
+::
+
+    SIGNOFF PASS palila_rdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    check_floorplan: all passed
+    fill_timing: every group positive with the fill
+    SCAN SHIFT PASS: 8 chains, 2926 shift cycles
+    FOUR STATE PASS: 2869 samples, 56 words and 7 framing errors through the ports, hit_ready up at clk edge 4 after reset
+    check_lef: all passed
+    ok   clk bank_data against sram slow func: 2.285 - 1.818 = +0.467 ns, at least -0.050 ns
+
+Every project check of ``make signoff`` passed: the floorplan, the 512x64
+exclusion, the chains, the fill and its bad inputs, timing with the fill, the
+checks' own bad inputs (28 passed, 0 failed), scan shift, four-state, the LEF
+against release 2.0's pins and the SRAM clock. Goals: ``die_area_um2`` 2,209,000,
+``power_mw`` 11.359, ``clock_power_mw`` 4.529.
+
+After ``make signoff``, on the same build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``make views``
+     - 452 s
+     - 26 views
+   * - ``make check-views``
+     - 140 s
+     - fails: at slow every arc within the tolerance; at typ and fast, in both
+       modes, the setup of ``cfg_capture`` (rising) to ``cfg_clk`` is outside
+       (flat 1.8946, model 1.8825 ns at typ; 1.1192 against 1.1123 ns at fast),
+       the same figures as on the recording build's views; LEF, pin orders and
+       GDS passed
+   * - ``make check-views-cases``
+     - 68 s
+     - 8 passed, 0 failed
