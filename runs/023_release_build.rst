@@ -370,3 +370,13 @@ After ``make signoff``, on the same build folder:
    * - ``make check-views-cases``
      - 68 s
      - 8 passed, 0 failed
+
+One correction of the models was tried after the release build, on its layout at
+typ in the functional mode and not committed: in the model session, each input's
+checks were taken over every register with its own clock arrival, and the model's
+value moved by the difference to the path that ranks first with the clock left
+out, on the guess that ``write_timing_model`` ranks paths that way. It moved five
+input checks, left the ``cfg_capture`` arc 12.1 ps short and put a hold arc of
+``hit_data[8]`` 4.8 ps on the pessimistic side, so the guess was wrong and the
+change was dropped. The cause inside the writer was not found.
+
