@@ -370,6 +370,26 @@ After ``make signoff``, on the same build folder:
    * - ``make check-views-cases``
      - 68 s
      - 8 passed, 0 failed
+   * - ``make density``
+     - 301 s
+     - ``density: PASS, 8 layers within their limits``; every figure as the
+       recording build's (table above)
+   * - ``make reports``
+     - 248 s
+     - clock reports at three corners and worst paths; the figures above
+   * - ``make power-breakdown``, ``make check-power-cases``
+     - 48 s, 19 s
+     - parts add up to sign-off's 11.359 mW and 4.529 mW; every bad input
+       refused
+   * - ``make check-sim-cases``
+     - 448 s
+     - 6 passed, 0 failed (three scan-shift and three four-state bad inputs)
+   * - ``make check-density-cases``
+     - 13 s
+     - 4 passed, 0 failed
+   * - ``make floorplan-trial``
+     - 5 s
+     - the placed and globally routed figures of run 022's kept floorplan
 
 One correction of the models was tried after the release build, on its layout at
 typ in the functional mode and not committed: in the model session, each input's
