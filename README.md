@@ -25,12 +25,12 @@ counters. The block is one flat level on IHP SG13G2.
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
 
-**Release 3.0, commit 7e08e38, signed off by sign-off; one view check fails.**
+**Release 3.0, commit 7e08e38: SIGNOFF PASS, with one view check failing.**
 Release 3.0 is release 2.0's design in the next tracker chip's slot of 1,880 x
 1,175 um (2,209,000 um2, 21.6% less than release 2.0's die): the same RTL,
 function, clocks, modes, constraints, scan structure, pin order, pin sides and
 layers and supply pin scheme, with a new floorplan, power grid, placement, clock
-trees, routing and fill (doc/plan.rst, Release 3.0). The slot replaces the 53%
+trees, routing and fill (Palila-RDM plan, Release 3.0). The slot replaces the 53%
 starting-utilization rule for this derivative: the netlist fills 68.24% of the
 core at the floorplan and 72.1% once placed and routed. A fresh checkout of commit
 7e08e38 with an empty build folder gave, by `make signoff SIGNOFF_FLAGS=--release`
@@ -40,8 +40,8 @@ core at the floorplan and 72.1% once placed and routed. A fresh checkout of comm
 layer that the block owns is at least one point above its density minimum. One
 hand-off view check fails: in the timing models at typ and fast, the setup of
 `cfg_capture` to `cfg_clk` is 12.1 and 6.9 ps shorter than flat timing gives,
-beyond the check's tolerance of about 2 ps (doc/integration.rst, Using the timing
-models). Release 3.0 is not a drop-in for release 2.0, which stays at commit
+beyond the check's tolerance of about 2 ps (Palila-RDM integration notes, Using the
+timing models). Release 3.0 is not a drop-in for release 2.0, which stays at commit
 f4029a4.
 
 **Release 2.0, commit f4029a4, signed off.** Release 2.0 has release 1.2's function and port
