@@ -518,9 +518,12 @@ followed by the buffer's own assertion that a word never meets a full buffer. Th
 seed 3 survivor still fails at every depth, and the real RTL passed all 17 depths
 in 3 min 25 s.
 
-On release 3.0's recording build (run 023) sign-off's own draw gave 100% line and
-branch coverage and caught 30 of 30 mutants and 20 of 20 control mutants; the
-RTL is release 2.0's.
+Release 3.0's RTL is release 2.0's. Under the release bars (run 023) sign-off gave
+100% line and 99.3% branch coverage with the design's own bench and caught 29 of
+30 mutants and 20 of 20 control mutants with it. The survivor is the parity
+counter's saturation constant (``rtl/parity_check.sv``, line 96), which only the
+extra bench reaches; with the extra bench, as in the recording build's run
+without the release bars, 30 of 30 are caught and both coverages are 100%.
 
 Known limits
 ------------

@@ -106,7 +106,7 @@ source column names another run.
 | Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | sign-off `ir` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | sign-off `drc`, `lvs`, `antenna` |
 | Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make density` |
-| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 100%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants`; doc/verification.rst |
+| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
 | Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | `make check-chains-final`, `make scan-shift` |
 | No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | `make test-checks`, `make check-macros-final` |
 | Clock slew at typical | 150 ps at register clock pins; 135 ps for release 3.0 | 85 ps | 145 ps | 117 ps (limit 135 ps) | sign-off `clocks` |
