@@ -279,3 +279,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 855,466
+   * - :doc:`024 <024_view_models>`
+     - 7e08e38
+     - timing models written again from release 3.0's final database with each mux select arc's own delays; every view check arc within tolerance
+     - +0.855
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 855,466

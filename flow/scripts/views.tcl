@@ -81,13 +81,23 @@ set delays $work/palila_rdm_${step}_$corner.sdf
 write_sdf -digits 6 $delays
 
 # the SDF holds one delay for each output edge of an arc, and where both input edges reach the same output edge
-# (mux selects, xor inputs) it keeps the last one only. Those arcs get their own delays back after each read.
-set split {}
+# (mux selects, xor inputs) it keeps the last one only. Where one pin pair has several arcs (a mux select's
+# arcs under a condition beside its arc without one), the reader puts the line without a condition on every arc
+# of the pair, so an arc whose conditional line comes before it takes that line's delays. Those arcs get their
+# own delays back after each read.
+set edges {}
+set pairs {}
 foreach edge [concat {*}[get_timing_edges -of_objects [get_cells *]]] {
     if {[$edge role] ni {combinational "Reg Clk to Q" "Reg Set/Clr" "Latch En to Q" "Latch D to Q"}} continue
+    set pair [list [get_full_name [$edge from_pin]] [get_full_name [$edge to_pin]]]
+    lappend edges $edge $pair
+    dict incr pairs $pair
+}
+set split {}
+foreach {edge pair} $edges {
     set arcs [$edge timing_arcs]
     set ends [lmap arc $arcs {$arc to_edge_name}]
-    if {[llength [lsort -unique $ends]] == [llength $ends]} continue
+    if {[llength [lsort -unique $ends]] == [llength $ends] && [dict get $pairs $pair] == 1} continue
     foreach arc $arcs {
         lappend split $edge $arc {*}[$edge arc_delays $arc]
     }
