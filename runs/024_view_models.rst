@@ -38,8 +38,9 @@ Change
 
 Every arc of a pin pair that has more than one arc now gets its own delays back
 after each ``read_sdf``, as the arcs with two input edges to one output edge
-already did. The session restores 7,836 arc entries per read before and more
-after; no other step of the view writing changed.
+already did. In the typ functional session that restores 133,212 arcs after
+each read (19,724 pin pairs have more than one arc) in place of 7,836; no other
+step of the view writing changed.
 
 Result
 ------
