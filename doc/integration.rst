@@ -6,13 +6,13 @@ what the chip team needs to place, power, clock and time it. Port behaviour is i
 the interface document (Palila-RDM interface), and the floorplan and budgets are
 derived in the plan (Palila-RDM plan). The figures are release 3.0's, measured
 on the recording build of run 023, whose layout the release build of commit
-7e08e38 reproduced, unless a section names another release. Figures that involve
+9e36998 reproduced (run 025), unless a section names another release. Figures that involve
 the SRAMs rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist.
 
 Release 3.0
 -----------
 
-Release 3.0 (Palila-RDM release 3.0, run 023) is release 2.0's design in the next
+Release 3.0 (Palila-RDM release 3.0, runs 023 and 025) is release 2.0's design in the next
 tracker chip's slot of 1,880 x 1,175 um. The function, the ports and their
 timing budgets, the pin order files, the pin sides and layers and the supply pin
 scheme are release 2.0's. It is not a drop-in for release 2.0: the outline, the
@@ -233,7 +233,7 @@ before it compares:
 On release 3.0's views this gives 2.0 ps at slow, 1.9 ps at typ and 1.7 ps at fast, and 4.2, 4.1 and 3.9 ps
 on the clock-to-output arcs. The clock pin capacitance may differ by 0.055 fF. The
 largest differences that ``make check-views`` measured on the views that
-``make views`` wrote from the release layout, worst of both modes, are given below as optimistic / pessimistic for the chip, in ps. The
+``make views`` wrote in release 3.0's release build (run 025), worst of both modes, are given below as optimistic / pessimistic for the chip, in ps. The
 chip should keep the optimistic figure as margin on each boundary, or the check's
 tolerance where it wants a bound.
 
@@ -251,24 +251,20 @@ tolerance where it wants a bound.
      - 1.4 / 0.2
      - 0.2 / 1.3
    * - typ
-     - 12.1 / 0.2
+     - 0.4 / 0.2
      - 0.2 / 0.5
      - 1.4 / 0.1
      - 0.1 / 1.3
    * - fast
-     - 6.9 / 0.1
+     - 0.2 / 0.1
      - 0.1 / 0.3
      - 1.4 / 0.0
      - 0.0 / 1.3
 
-One arc lies outside the check's tolerance, so ``make check-views`` fails on
-release 3.0's views at typ and fast: the setup of ``cfg_capture`` (rising) to
-``cfg_clk`` is 12.1 ps (typ) and 6.9 ps (fast) shorter in the model than in flat
-timing. Flat timing finds its largest setup at ``u_config_ring.ring[17]``, whose
-clock arrives 0.09 ns before the other ring registers' at typ, and the model
-carries the figure of ``u_config_ring.ring[8]``. At slow the two agree. The ring
-inputs have 25 ns of setup slack, so the chip loses nothing by adding 12.1 ps to
-that arc at typ and 6.9 ps at fast, or by timing the ring flat.
+Every arc lies within the check's tolerance. The models of commit 7e08e38 (run
+023) had the setup of ``cfg_capture`` (rising) to ``cfg_clk`` 12.1 ps (typ) and
+6.9 ps (fast) short; they are not release 3.0's views and should not be used
+(run 024).
 
 Scan shift is timed with the shift-mode models under the block's shift
 constraints, or flat with the netlist and SPEF. Resets are bounded inside the

@@ -27,8 +27,8 @@ Palila-RDM releases
      - release 1.2's function in a new layout for lower power, a drop-in for
        release 1.2
    * - 3.0
-     - 7e08e38
-     - run 023
+     - 9e36998
+     - runs 023 and 025
      - release 2.0's design in the next chip's 1,880 x 1,175 um slot, not a
        drop-in for release 2.0
 
@@ -43,7 +43,7 @@ Release 3.0
 -----------
 
 Release 3.0 of Palila-RDM is release 2.0's design in the next tracker chip's slot
-of 1,880 x 1,175 um, built from commit 7e08e38. The RTL, the function, the clocks,
+of 1,880 x 1,175 um, built from commit 9e36998. The RTL, the function, the clocks,
 modes and constraints, the scan structure, the pin order files, the pin sides
 and layers and the supply pin scheme are release 2.0's. The floorplan, power
 grid, placement, clock trees, routing and fill are new (Palila-RDM plan, Release
@@ -70,14 +70,19 @@ its clock-pin slew at typical is 117 ps (145 ps) against 135 ps. It is not a
 drop-in for release 2.0, which keeps its views and is rebuilt from commit
 f4029a4.
 
-A fresh checkout of commit 7e08e38, with its build folder on an empty cache
-folder and eight threads, ran ``make signoff SIGNOFF_FLAGS=--release`` (run 023):
+A fresh checkout of commit 9e36998, with its build folder on an empty cache
+folder and eight threads, ran ``make signoff SIGNOFF_FLAGS=--release`` (run 025):
 SIGNOFF PASS with 30 checks passed, the record among them, and every project check
-of ``make signoff`` passing. Its routed, ECO and final databases are byte for byte
-those of the recording build that wrote the record. One check of the hand-off
-views fails: the setup of ``cfg_capture`` to ``cfg_clk`` in the timing models at
-typ and fast is shorter than flat timing gives by more than the check's tolerance
-(Palila-RDM integration notes, Using the timing models).
+of ``make signoff`` passing; the views written after it pass every view check.
+Its fill, ECO and final databases are byte for byte those of the recording build
+that wrote the record (run 023).
+
+Commit 7e08e38 built the same layout (run 023), but one check of its hand-off
+views failed: its timing models gave one select arc of the kit's mux the delays
+of the mux's arc without a condition, which made the setup of ``cfg_capture`` to
+``cfg_clk`` 12.1 ps (typ) and 6.9 ps (fast) optimistic. Commit 9e36998 writes
+every arc of such a pin pair with its own delays (run 024), and names release
+3.0 in its place.
 
 Checks of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -99,8 +104,8 @@ Checks of release 3.0
      - bank data registers 0.467 ns behind the SRAMs at slow
    * - fill, timing with fill, density
      - fill placement passed and its bad database refused; every group positive
-       with the fill tied to ground (+0.308 ns setup, +0.034 ns hold; the
-       clock-gating checks are not among the groups); every owned layer at least
+       with the fill tied to ground (+0.191 ns setup, at the clock-gate enables,
+       +0.034 ns hold); every owned layer at least
        one point above its minimum (Activ 37.29%, the lowest), every window within
        limits, TopMetal2 0%
    * - scan chains, scan shift, four-state reset, 512x64 exclusion
@@ -108,11 +113,9 @@ Checks of release 3.0
        four-state simulations of RTL and netlist, with link traffic on every
        port, passed; no 512x64 name anywhere
    * - hand-off views (``make check-views``, ``make check-views-cases``)
-     - 26 views; at slow all 592 functional and 597 shift arcs within the
-       tolerance; at typ and fast one arc outside in each mode, the setup of
-       ``cfg_capture`` (rising) to ``cfg_clk``, 12.1 and 6.9 ps short in the model,
-       so ``make check-views`` fails; LEF, pin orders and GDS as the final layout;
-       every edited view refused (8 of 8)
+     - 26 views; at each corner all 592 functional and 597 shift arcs within the
+       tolerance (largest difference 1.4 ps); LEF, pin orders and GDS as the final
+       layout; every edited view refused (8 of 8)
 
 Release 2.0
 -----------

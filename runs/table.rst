@@ -288,3 +288,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 855,466
+   * - :doc:`025 <025_release_build>`
+     - 9e36998
+     - release 3.0, release build: SIGNOFF PASS under the release bars, every project and view check passing, layout as run 023's
+     - +0.855
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 855,466

@@ -20,12 +20,12 @@ counters. The block is one flat level on IHP SG13G2.
 | 1.1 | d2fcb3b | runs/015_release_build.rst | metal and Activ fill; timing models with the constraints' driver |
 | 1.2 | a60186f | runs/017_release_build.rst | ECO 1 on release 1.1: lane map 5 frames from the spare lane, odd output parity, zero idle word |
 | 2.0 | f4029a4 | runs/020_release_build.rst | release 1.2's function in a new layout for lower power: 11.1 mW on the workload run, 4.4 mW in the clock trees |
-| 3.0 | 7e08e38 | runs/023_release_build.rst | release 2.0's design in the next chip's 1,880 x 1,175 um slot: 11.4 mW, 4.5 mW in the clock trees, clock-pin slew 117 ps |
+| 3.0 | 9e36998 | runs/025_release_build.rst (layout: runs/023_release_build.rst) | release 2.0's design in the next chip's 1,880 x 1,175 um slot: 11.4 mW, 4.5 mW in the clock trees, clock-pin slew 117 ps |
 
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
 
-**Release 3.0, commit 7e08e38: SIGNOFF PASS, with one view check failing.**
+**Release 3.0, commit 9e36998, signed off.**
 Release 3.0 is release 2.0's design in the next tracker chip's slot of 1,880 x
 1,175 um (2,209,000 um2, 21.6% less than release 2.0's die): the same RTL,
 function, clocks, modes, constraints, scan structure, pin order, pin sides and
@@ -33,16 +33,17 @@ layers and supply pin scheme, with a new floorplan, power grid, placement, clock
 trees, routing and fill (Palila-RDM plan, Release 3.0). The slot replaces the 53%
 starting-utilization rule for this derivative: the netlist fills 68.24% of the
 core at the floorplan and 72.1% once placed and routed. A fresh checkout of commit
-7e08e38 with an empty build folder gave, by `make signoff SIGNOFF_FLAGS=--release`
-(runs/023_release_build.rst), SIGNOFF PASS with every project check passing, at
+9e36998 with an empty build folder gave, by `make signoff SIGNOFF_FLAGS=--release`
+(runs/025_release_build.rst), SIGNOFF PASS with every project check passing, at
 11.36 mW on the workload run, 4.53 mW in the clock trees and a clock-pin slew of
 117 ps at typical, against the specification's 12.0 mW, 4.8 mW and 135 ps. Every
-layer that the block owns is at least one point above its density minimum. One
-hand-off view check fails: in the timing models at typ and fast, the setup of
-`cfg_capture` to `cfg_clk` is 12.1 and 6.9 ps shorter than flat timing gives,
-beyond the check's tolerance of about 2 ps (Palila-RDM integration notes, Using the
-timing models). Release 3.0 is not a drop-in for release 2.0, which stays at commit
-f4029a4.
+layer that the block owns is at least one point above its density minimum, and
+every hand-off view passes its checks. The layout is that of commit 7e08e38
+(runs/023_release_build.rst), byte for byte; that commit's timing models gave one
+select arc of the kit's mux the delays of the mux's arc without a condition, so
+one setup arc at typ and fast was 12.1 and 6.9 ps optimistic and its view check
+failed (runs/024_view_models.rst).
+Release 3.0 is not a drop-in for release 2.0, which stays at commit f4029a4.
 
 **Release 2.0, commit f4029a4, signed off.** Release 2.0 has release 1.2's function and port
 timing in a new layout that is a drop-in for release 1.2: the outline, pins and
@@ -85,14 +86,15 @@ fills the layers it owns, and `make density` gives their measured densities
 ## Targets and results
 
 Release 1.2's figures are from run 017, release 2.0's from run 020 and release 3.0's from
-run 023 (its recording build, whose layout the release build reproduced), unless the
-source column names another run.
+run 023 (its recording build, whose layout the release builds of runs 023 and 025
+reproduced) and, for the views and timing with the fill, run 025, unless the source
+column names another run.
 
 | Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Source |
 |---|---|---|---|---|---|
 | Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | sign-off `slack` |
 | Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | sign-off `slack` |
-| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.308 ns, +0.034 ns | `make fill-timing` |
+| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | `make fill-timing` |
 | Power on the workload run, typical | at most 19.0 mW; 12.0 mW for release 3.0 | 26.43 mW | 11.12 mW | 11.36 mW | sign-off `power`, goal `power_mw` |
 | Power in the clock trees | at most 6.0 mW; 4.8 mW for release 3.0 | 10.71 mW | 4.35 mW | 4.53 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
 | `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | `make check-clock-latency` |
@@ -110,9 +112,9 @@ source column names another run.
 | Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | `make check-chains-final`, `make scan-shift` |
 | No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | `make test-checks`, `make check-macros-final` |
 | Clock slew at typical | 150 ps at register clock pins; 135 ps for release 3.0 | 85 ps | 145 ps | 117 ps (limit 135 ps) | sign-off `clocks` |
-| clk skew at slow | | 0.28 ns | 0.52 ns | sign-off `clocks`, `make reports` | | 0.55 ns
+| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | sign-off `clocks`, `make reports` |
 | TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; every arc within the summed tolerance at slow; at typ and fast one arc outside (`cfg_capture` setup 12.1 and 6.9 ps short in the model), so `make check-views` fails; LEF with release 2.0's pins in the slot | `make check-views`, `make check-lef` |
+| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | `make check-views`, `make check-lef` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
@@ -139,6 +141,11 @@ Closed in release 3.0:
   port after reset and after port resets, and refuses its bad inputs.
 - The link windows, boundary times and view-check differences of the integration
   notes are measured on release 3.0's layout.
+- Every arc of the timing models lies within the view check's tolerance at all
+  three corners in both modes. The models of commit 7e08e38 gave one mux select
+  arc the delays of the mux's arc without a condition, since the SDF reader puts
+  that line on every arc of the pin pair; the model session now gives every arc of
+  such a pair its own delays back (runs/024_view_models.rst).
 
 Closed in release 2.0:
 
@@ -160,13 +167,6 @@ Closed in release 2.0:
 
 Open or unchecked:
 
-- `make check-views` fails on release 3.0's views: the setup arc of `cfg_capture`
-  (rising) to `cfg_clk` in the typ and fast models is 12.1 and 6.9 ps shorter than
-  flat timing, against tolerances of 1.9 and 1.7 ps. Flat timing finds its largest
-  setup at `u_config_ring.ring[17]`, whose clock arrives about 0.09 ns before the
-  other ring registers' at typ, and the model carries the figure of
-  `u_config_ring.ring[8]`. At slow every arc is within tolerance. Not fixed; the
-  integration notes tell the chip to add the difference or time the ring flat.
 - Hold at fast is +0.009 ns (sign-off), at an SRAM data input whose hold time the
   ECO stage's delay cells covered to 0.05 ns in its own extraction.
 - `clk`'s flops spread over 0.55 ns at slow (0.52 ns in release 2.0), and the
@@ -175,10 +175,8 @@ Open or unchecked:
 - The fill on Metal1 to Metal3 lies at the kit's smallest spacing of 0.42 um, so it
   adds more capacitance than release 2.0's. Sign-off's extraction does not see the
   fill; the project's grounded-fill estimate (`make fill-timing`) gives a worst
-  setup of +0.308 ns and a worst hold of +0.034 ns with it. The release commit's
-  groups leave out the clock-gate enables, where sign-off's worst setup lies; a
-  group added after it measured that path at +0.191 ns with the fill (+0.855 ns
-  without).
+  setup of +0.191 ns (the clock-gate enables, +0.855 ns without the fill) and a
+  worst hold of +0.034 ns with it.
 - Only release 2.0's arrangement and two grid pitches were tried for the slot; a
   narrower channel and moved lower pairs were argued against, not run.
 - pdngen draws one short VDD strap on TopMetal1 in the lower row's centre gap at
