@@ -266,7 +266,8 @@ check was seen to fail on the bad inputs kept in ``tests/cases``.
        stated sources, the LEF abstract (blockages, no TopMetal2, the comment
        that leaves TopMetal2 to the chip) and the pin-order files against the
        final DEF, the GDS's cells and layers
-     - ``tests/cases/views`` (``make check-views-cases``)
+     - ``tests/cases/views`` (``make check-views-cases``); it also refused the
+       models of commit 7e08e38, one setup arc 12.1 ps optimistic at typ (run 024)
    * - fill placement
      - ``make check-fill-final``
      - metal fill on Metal1 to TopMetal1 only, inside the die, none on Metal1 to
