@@ -312,20 +312,30 @@ so it is never a valid word.
 Credit count
 ~~~~~~~~~~~~
 
-The merger keeps a credit count C, which is 8 during core reset and in the first
-cycle after it ends. Let g(t) be 1 when the merger grants a word in cycle t, and
-c(t) be the value of ``out_credit`` in cycle t. Then
+The merger keeps a credit count C and a credit register r. C is 10 during core
+reset and in the first cycle after it ends, and r is 0 during core reset. Let g(t)
+be 1 when the merger grants a word in cycle t, and c(t) be the value of
+``out_credit`` in cycle t. Then
 
+* r(t + 1) = c(t) when the core is not in reset in cycle t,
 * ``out_valid`` in cycle t + 1 equals g(t),
 * g(t) can be 1 only when C(t) > 0,
-* C(t + 1) = min(8, C(t) - g(t) + c(t)).
+* C(t + 1) = min(10, C(t) - g(t) + r(t)).
 
-A credit returned in cycle t can therefore be spent in cycle t + 1, and the word
-appears at the output in cycle t + 2. ``out_credit`` is ignored while the core is
-in reset. The serializer's contract is to return the credit of a word delivered in
-cycle u no later than cycle u + 6, which allows one word per cycle. Credits that are
-outstanding when the core is reset are void, since the serializer is reset by
-``rst_n`` too.
+A credit returned in cycle t is therefore in r in cycle t + 1, can be spent in
+cycle t + 2, and the word appears at the output in cycle t + 3. ``out_credit`` is
+ignored while the core is in reset, the last cycle of a reset included, and a credit
+held in r when a core reset begins is lost with it. The serializer's contract is to return the
+credit of a word delivered in cycle u no later than cycle u + 7. Each credit then
+serves one word every d + 3 cycles, where d is the return delay, so 10 credits
+allow one word per cycle for d of at most 7. Credits that are outstanding when the
+core is reset are void, since the serializer is reset by ``rst_n`` too.
+
+Release 3.1 and earlier have no credit register and 8 credits: C is 8 during core
+reset and in the first cycle after it, C(t + 1) = min(8, C(t) - g(t) + c(t)), a
+credit returned in cycle t can be spent in cycle t + 1, and the contract is a
+return no later than cycle u + 6. Release 3.2 therefore needs a serializer with a
+ten-word input buffer, which release 3.1's eight-word serializer does not have.
 
 Merging
 ~~~~~~~
@@ -473,7 +483,8 @@ functional frequency, and may be applied at any time and in any order.
      - Keeps
    * - ``rst_n``
      - every elastic buffer, event FIFO and prefetch queue, the hit bus buffer, all
-       counters, the credit count (to 8), the output register
+       counters, the credit count (to 10, 8 in release 3.1), the credit register, the
+       output register
      - configuration shadow and port-domain copies, snapshot registers
    * - ``pN_rst_n``
      - port N's capture, deserializer and elastic buffer, and the loaded state of
