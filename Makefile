@@ -510,3 +510,5 @@ signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+include eco/eco2.mk
