@@ -1,4 +1,5 @@
-# usage: openroad -exit scripts/check_chains.tcl, with STITCHED_DB and CHAIN_LIST to name other inputs
+# usage: openroad -exit scripts/check_chains.tcl, with STITCHED_DB and CHAIN_LIST to name other inputs and
+# SPARES_USED an ECO's list of the spare cells that it connects, whose spare flops join the chains
 
 set pnr $::env(PNR_DIR)
 set db_path [expr {[info exists ::env(STITCHED_DB)] ? $::env(STITCHED_DB) : "$pnr/3_4_stitch.odb"}]
@@ -139,8 +140,54 @@ proc enable_root {net} {
     return $found
 }
 
+# the spare flops of an ECO's edit list, one "spare NAME" or "register NAME" a line
+set joined {}
+if {[info exists ::env(SPARES_USED)]} {
+    set used_path $::env(SPARES_USED)
+    set list_faults {}
+    set registers {}
+    set seen [dict create]
+    if {![file readable $used_path]} {
+        lappend list_faults "missing"
+    } else {
+        set handle [open $used_path]
+        set number_of_line 0
+        foreach line [split [string trimright [read $handle] \n] \n] {
+            incr number_of_line
+            if {[string trim $line] eq ""} continue
+            if {![regexp {^(spare|register) (\S+)$} $line -> kind name]} {
+                lappend list_faults "line $number_of_line unread '$line'"
+            } elseif {[dict exists $seen $line]} {
+                lappend list_faults "line $number_of_line repeats '$line'"
+            } elseif {![string match spare_g* $name] || [$block findInst $name] eq "NULL"} {
+                lappend list_faults "line $number_of_line names $name, not a spare cell"
+            } elseif {$kind eq "register" && ![regexp {^spare_g[0-9]+_flop[0-9]+$} $name]} {
+                lappend list_faults "line $number_of_line names $name as the register, not a spare flop"
+            } else {
+                dict set seen $line 1
+                if {$kind eq "register"} {
+                    lappend registers $name
+                }
+                if {[regexp {^spare_g[0-9]+_flop[0-9]+$} $name] && [$block findInst $name] ni $joined} {
+                    lappend joined [$block findInst $name]
+                }
+            }
+        }
+        close $handle
+        if {[llength $registers] != 1} {
+            lappend list_faults "[llength $registers] register lines, 1 expected"
+        }
+    }
+    if {[llength $list_faults]} {
+        set joined {}
+        result 0 spares_used "[file tail $used_path]: [join [lrange $list_faults 0 2] {, }]"
+    } else {
+        result 1 spares_used "[file tail $used_path]: register [lindex $registers 0], edit flops [lmap flop $joined {$flop getName}]"
+    }
+}
+
 # every scan flop with its clock, edge and scan enable. Spare flops are set apart, since their clock pins are
-# tied from global routing on.
+# tied from global routing on, and those of an ECO's edit list are scan flops like any other.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
@@ -150,7 +197,7 @@ foreach inst [$block getInsts] {
         lappend plain_flops $inst
     }
     if {$kind ne "scan_flop"} continue
-    if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
+    if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]] && $inst ni $joined} {
         lappend spare_flops $inst
     } else {
         lappend scan_flops $inst
@@ -246,6 +293,30 @@ proc walk_chain {n} {
 set chains [dict create]
 foreach n [lsort -integer -unique [concat $out_indices $wanted]] {
     dict set chains $n [walk_chain $n]
+}
+
+# each spare flop of the edit list lengthens its chain by one flop
+foreach flop $joined {
+    set places {}
+    dict for {n chain} $chains {
+        set flops [lindex $chain 0]
+        set index [lsearch -exact $flops $flop]
+        if {$index >= 0} {
+            set before [expr {$index > 0 ? [[lindex $flops [expr {$index - 1}]] getName] : "scan_in\[$n\]"}]
+            set after [expr {$index < [llength $flops] - 1 ? [[lindex $flops [expr {$index + 1}]] getName] : "scan_out\[$n\]"}]
+            lappend places [list $n "chain $n, flop [expr {$index + 1}] of [llength $flops], between $before and $after"]
+        }
+    }
+    if {[llength $places] == 1} {
+        lassign [lindex $places 0] n place
+        if {[dict exists $planned $n]} {
+            lassign [dict get $planned $n] planned_clock planned_length planned_falling
+            dict set planned $n [list $planned_clock [expr {$planned_length + 1}] $planned_falling]
+        }
+        result 1 [$flop getName] "edit flop on $place"
+    } else {
+        result 0 [$flop getName] "edit flop on [llength $places] chains[expr {[llength $places] ? ": [join [lmap entry $places {lindex $entry 1}] {; }]" : ""}]"
+    }
 }
 
 # chains read from the netlist against the plan

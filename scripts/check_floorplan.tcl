@@ -1,5 +1,6 @@
-# usage: openroad -exit scripts/check_floorplan.tcl, with START_DB and PLACED_DB to name other databases and
-# FLOORPLAN_REFERENCE another reference than flow/reference/floorplan_r31.txt
+# usage: openroad -exit scripts/check_floorplan.tcl, with START_DB and PLACED_DB to name other databases,
+# FLOORPLAN_REFERENCE another reference than flow/reference/floorplan_r31.txt and SPARES_USED an ECO's list of
+# the spare cells that it connects
 
 set pnr $::env(PNR_DIR)
 set start_path [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$pnr/2_2_floorplan.odb"}]
@@ -776,10 +777,59 @@ set cell_count [dict size $spare_wanted]
 result [expr {![llength $faults]}] spare_cells [expr {[llength $faults] ? "[llength $faults] differences from the reference's $cell_count cells: [join [lrange $faults 0 2] {; }]" :
     "$cell_count cells with the reference's masters, origins and orientations, all fixed"}]
 
-# spare outputs: no gate output, flop output or diode on a net; a tie cell holds only inputs of its own group
+# spare cells of an ECO's edit list, one "spare NAME" or "register NAME" a line
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+    set used_path $::env(SPARES_USED)
+    set list_faults {}
+    set registers {}
+    set seen [dict create]
+    if {![file readable $used_path]} {
+        lappend list_faults "missing"
+    } else {
+        set handle [open $used_path]
+        set number_of_line 0
+        foreach line [split [string trimright [read $handle] \n] \n] {
+            incr number_of_line
+            if {[string trim $line] eq ""} continue
+            if {![regexp {^(spare|register) (\S+)$} $line -> kind name]} {
+                lappend list_faults "line $number_of_line unread '$line'"
+            } elseif {[dict exists $seen $line]} {
+                lappend list_faults "line $number_of_line repeats '$line'"
+            } elseif {![dict exists $spare_found $name]} {
+                lappend list_faults "line $number_of_line names $name, not a spare cell"
+            } elseif {$kind eq "register" && ![regexp {^spare_g[0-9]+_flop[0-9]+$} $name]} {
+                lappend list_faults "line $number_of_line names $name as the register, not a spare flop"
+            } else {
+                dict set seen $line 1
+                dict set used $name 1
+                if {$kind eq "register"} {
+                    lappend registers $name
+                }
+            }
+        }
+        close $handle
+        if {[llength $registers] > 1} {
+            lappend list_faults "[llength $registers] register lines"
+        }
+    }
+    # an unread list allows nothing, so that every connected spare cell is reported below
+    if {[llength $list_faults]} {
+        set used [dict create]
+        result 0 spares_used "[file tail $used_path]: [join [lrange $list_faults 0 2] {, }]"
+    } else {
+        result 1 spares_used "[file tail $used_path]: [dict size $used] spare cells connected by the edit,\
+            [expr {[llength $registers] ? "register $registers" : "no register"}]"
+    }
+}
+
+# spare outputs: no gate output, flop output or diode on a net; a tie cell holds only inputs of its own group.
+# Cells of the edit list may be connected in any way, and a tie may hold their inputs.
 set faults {}
 set tie_pins 0
+set listed_pins 0
 dict for {name inst} $spare_found {
+    if {[dict exists $used $name]} continue
     set group [spare_group_of $name]
     set inputs 0
     set outputs {}
@@ -803,7 +853,9 @@ dict for {name inst} $spare_found {
         }
         foreach sink [$net getITerms] {
             if {$sink eq $iterm} continue
-            if {[spare_group_of [[$sink getInst] getName]] ne $group} {
+            if {[dict exists $used [[$sink getInst] getName]]} {
+                incr listed_pins
+            } elseif {[spare_group_of [[$sink getInst] getName]] ne $group} {
                 lappend faults "$name [[$iterm getMTerm] getName] reaches [[$sink getInst] getName] [[$sink getMTerm] getName]"
             } else {
                 incr tie_pins
@@ -814,8 +866,12 @@ dict for {name inst} $spare_found {
         }
     }
 }
-result [expr {[dict size $spare_found] && ![llength $faults]}] spare_outputs [expr {![dict size $spare_found] ? "no spare cells" : [llength $faults] ? "[llength $faults] connected: [join [lrange $faults 0 2] {; }]" :
-    "no gate output, flop output or diode of the [dict size $spare_found] spare cells on a net, tie cells hold $tie_pins pins of their own groups"}]
+set detail "no gate output, flop output or diode of the [dict size $spare_found] spare cells on a net, tie cells hold $tie_pins pins of their own groups"
+if {[dict size $used]} {
+    set detail "no gate output, flop output or diode of the [expr {[dict size $spare_found] - [dict size $used]}] spare cells outside the edit list on a net,\
+        tie cells hold $tie_pins pins of their own groups and $listed_pins of listed cells"
+}
+result [expr {[dict size $spare_found] && ![llength $faults]}] spare_outputs [expr {![dict size $spare_found] ? "no spare cells" : [llength $faults] ? "[llength $faults] connected: [join [lrange $faults 0 2] {; }]" : $detail}]
 
 # distance from the rows' sites to the nearest group centre, sampled at every tenth site (4.8 um) and each
 # row's last site in every row. Wherever a sample comes within half a step of the limit, every site round it

@@ -1,6 +1,6 @@
 # usage: CASE=name GOOD_DB=3_3_dpl.odb BAD_DB=out.odb openroad -exit tests/cases/floorplan/mutate.tcl, where name is one of
 # bank, topmetal1, metal5, metal5_short, metal5_long, group_missing, group_site, group_row, spare_extra, spare_output,
-# spare_tie and spare_diode
+# spare_tie, spare_diode and spare_used
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -172,6 +172,18 @@ if {$::env(CASE) eq "spare_tie"} {
 # a spare diode on a tie net of its own group
 if {$::env(CASE) eq "spare_diode"} {
     [[find_inst spare_g08_diode0] findITerm A] connect [find_net spare_g08_low2]
+}
+
+# a spare NAND driven from its group's first flop, its output on a net of its own, as an edit would connect them
+if {$::env(CASE) eq "spare_used"} {
+    set nand [find_inst spare_g05_nand0]
+    set input [$nand findITerm A]
+    [$input getNet] setDoNotTouch 0
+    $input disconnect
+    set net [odb::dbNet_create $block eco_fix_in]
+    [[find_inst spare_g05_flop0] findITerm Q] connect $net
+    $input connect $net
+    [$nand findITerm Y] connect [odb::dbNet_create $block eco_fix]
 }
 
 write_db $::env(BAD_DB)

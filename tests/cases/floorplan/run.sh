@@ -59,7 +59,7 @@ expect() {
     passed=$((passed + 1))
 }
 
-cases="bank topmetal1 metal5 metal5_short metal5_long group_missing group_site group_row spare_extra spare_output spare_tie spare_diode"
+cases="bank topmetal1 metal5 metal5_short metal5_long group_missing group_site group_row spare_extra spare_output spare_tie spare_diode spare_used"
 for case in $cases; do
     if ! CASE=$case GOOD_DB=$good BAD_DB=$work/$case.odb openroad -no_init -exit -threads 1 tests/cases/floorplan/mutate.tcl \
         > "$work/${case}_mutate.log" 2>&1 || [ ! -s "$work/$case.odb" ]; then
@@ -99,6 +99,38 @@ PLACED_DB=$work/spare_tie.odb expect floorplan_spare_tie \
     "^FAIL spare_outputs +1 connected: spare_g06_tie0 L_LO reaches spare_g07_inv0 A$"
 PLACED_DB=$work/spare_diode.odb expect floorplan_spare_diode \
     "^FAIL spare_outputs +1 connected: spare_g08_diode0 A on spare_g08_low2$"
+
+# an ECO's edit list: the cells that it names may be connected, every other spare output stays open, and an
+# unread list allows none. An empty list changes nothing but its own line.
+: > "$work/empty.txt"
+if PLACED_DB=$good SPARES_USED=$work/empty.txt check floorplan_spares_empty \
+    && diff <(grep -v "^ok   spares_used " "$work/floorplan_spares_empty.log") "$work/good.log" > "$work/floorplan_spares_empty.diff"; then
+    echo "ok   floorplan_spares_empty: $(grep "^ok   spares_used " "$work/floorplan_spares_empty.log" | tr -s ' '), the rest as without a list"
+    passed=$((passed + 1))
+else
+    echo "FAIL floorplan_spares_empty: an empty edit list changed the check, see $work/floorplan_spares_empty.diff"
+    failed=$((failed + 1))
+fi
+printf 'spare spare_g05_nand0\nspare spare_g05_flop0\nregister spare_g05_flop0\n' > "$work/used.txt"
+if PLACED_DB=$work/spare_used.odb SPARES_USED=$work/used.txt check floorplan_spares_used; then
+    echo "ok   floorplan_spares_used: $(grep "^ok   spare_outputs " "$work/floorplan_spares_used.log" | tr -s ' ' | cut -c1-200)"
+    passed=$((passed + 1))
+else
+    echo "FAIL floorplan_spares_used: check_floorplan refused the listed spare cells"
+    grep "^FAIL" "$work/floorplan_spares_used.log"
+    failed=$((failed + 1))
+fi
+printf 'spare spare_g05_nand0\n' > "$work/nand_only.txt"
+PLACED_DB=$work/spare_used.odb SPARES_USED=$work/nand_only.txt expect floorplan_spares_unlisted \
+    "^FAIL spare_outputs +1 connected: spare_g05_flop0 Q on eco_fix_in$"
+printf 'spare spare_g05_nand0\nspare_g05_flop0\n' > "$work/unread_list.txt"
+PLACED_DB=$work/spare_used.odb SPARES_USED=$work/unread_list.txt expect floorplan_spares_unread \
+    "^FAIL spares_used +unread_list\.txt: line 2 unread 'spare_g05_flop0'$" "^FAIL spare_outputs +2 connected: "
+PLACED_DB=$work/spare_used.odb SPARES_USED=$work/none.txt expect floorplan_spares_missing \
+    "^FAIL spares_used +none\.txt: missing$" "^FAIL spare_outputs +2 connected: "
+printf 'spare spare_g05_nand7\n' > "$work/unknown.txt"
+PLACED_DB=$good SPARES_USED=$work/unknown.txt expect floorplan_spares_unknown \
+    "^FAIL spares_used +unknown\.txt: line 1 names spare_g05_nand7, not a spare cell$"
 for case in $cases; do
     rm -f "$work/$case.odb"
 done
