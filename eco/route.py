@@ -55,6 +55,24 @@ with open(f"{eco_pnr}/7_1_edit.def") as handle:
 tech_layers = {layer.getName(): layer for layer in tech.getDB().getTech().getLayers()}
 
 
+# Special wiring is held to the layer's own spacing, so a net with a wider spacing rule (the clock trees'
+# CTS_NDR_*) gets a second shape grown by the difference, which keeps new wires at the rule's spacing.
+def widen(swire, rule, layer, box):
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None or layer.getType() != "ROUTING":
+        return
+    margin = layer_rule.getSpacing() - layer.getSpacing()
+    if margin > 0:
+        x1, y1, x2, y2 = box
+        odb.dbSBox_create(swire, layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin, "NONE")
+
+
+def via_metal(via, x, y):
+    boxes = via.getBoxes()
+    return [(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            for box in boxes if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
+
+
 # a net's segments and vias as the path iterator gives them, and the router's patches from the decoder
 def hold(net):
     wire = net.getWire()
@@ -64,6 +82,7 @@ def hold(net):
     paths.begin(wire)
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
+    rule = net.getNonDefaultRule()
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
             box = shape.shape
@@ -71,8 +90,13 @@ def hold(net):
                 x, y = box.getViaXY()
                 via = box.getTechVia() or box.getVia()
                 odb.dbSBox_create(swire, via, x, y, "NONE")
+                if rule is not None:
+                    for layer, metal in via_metal(via, x, y):
+                        widen(swire, rule, layer, metal)
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                if rule is not None:
+                    widen(swire, rule, box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             count += 1
     for layer_name, x, y, x1, y1, x2, y2 in patches.get(net.getName(), []):
         layer = tech_layers[layer_name]
