@@ -175,7 +175,8 @@ check-floorplan: $(PNR_DIR)/3_3_dpl.odb
 # the floorplan check passes the placed database and refuses a moved bank, moved TopMetal1 and Metal5 straps, a
 # shortened and a lengthened Metal5 strap, a missing spare group, one moved by a site and one by a row, an extra
 # spare cell, a spare output, tie and diode on a net, and a missing reference, one with an unread line and ones
-# without a record
+# without a record; with an edit's list of used spares it passes the listed ones and refuses an unlisted output
+# and a missing, unread or unknown list
 check-floorplan-cases: $(PNR_DIR)/3_3_dpl.odb
 	tests/cases/floorplan/run.sh $< build/tests/floorplan
 
@@ -232,7 +233,7 @@ unit:
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases early
+ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases early eco-bench eco-model
 
 VIEW_DIR := $(CURDIR)/build/views
 VIEW_WORK := $(CURDIR)/build/views_work
@@ -407,7 +408,7 @@ compare-models-cases:
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-# the whole sign-off run on the final layout, then the project's own checks, each of which runs, and any failure fails
+# the whole sign-off run on release 3.1's final layout and its own checks, then ECO 2's; each check runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing \
 	test-checks scan-shift four-state check-lef check-clock-latency check-sram-clock check-spare-leaves
@@ -443,7 +444,8 @@ check-spare-leaves: $(PNR_DIR)/6_final.odb
 	SPARE_DB=$< $(OPENROAD) scripts/check_spare_leaves.tcl
 
 # the leaf check refusing a flop without its property, a full leaf, a flop back on its leaf, a group with one
-# flop and a missing or truncated database, and passing the final database
+# flop and a missing or truncated database, and passing the final database; with an edit's list, a register on
+# its leaf passes, and one off its leaf, behind a clock gate, on a leaf over 8 sinks or of another clock fails
 check-spare-leaves-cases: $(PNR_DIR)/6_final.odb
 	tests/cases/spare_leaves/run.sh $< build/tests/spare_leaves
 
@@ -509,6 +511,7 @@ signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 	for check in $(SIGNOFF_CHECKS); do \
 		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	make --no-print-directory eco-signoff || { echo "signoff: ECO 2 failed"; status=1; }; \
 	exit $$status
 
 include eco/eco2.mk

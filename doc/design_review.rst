@@ -763,3 +763,69 @@ requirements and the plan only, before the flow was changed.
        is at most 154 um.
      - the floorplan check's largest distance from a site to a group's centre,
        held to 120 um
+
+Release 3.2: plan
+-----------------
+
+The release 3.2 plan (Palila-RDM plan, ECO 2 (release 3.2)) was reviewed on the
+requirements and the plan only, before the edit list was written. The credit loop
+was worked cycle by cycle at a return delay of 7 and of 1, through a core reset
+and at the ceiling of 10, and no fault was found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R32-1
+     - Hold from ``out_credit`` into the new register had no repair. The minimum
+       input delay is 0 ns and the register's clock arrives about 0.9 ns after
+       the pin's edge at fast, so its D was estimated to need about 0.8 ns of
+       delay from the pin, and the plan repaired only the register-to-count side.
+     - high
+     - The earliest arrivals on the ``out_credit`` path and the clock at each
+       candidate leaf are reported at fast on release 3.1's extracted database
+       before a group is chosen, and the tap and group are chosen from it. The
+       report showed the pin's 820 um wire reaching the count's readers about
+       0.1 ns after the candidate leaves, so the register sits at the wire's far
+       end with no added delay.
+     - ``make eco-arrival``; sign-off's hold at fast on ``palila_rdm_eco2`` and
+       ``make eco-new-paths`` (pin to register, register to count)
+   * - R32-2
+     - Routing on the routed database would change the held layers. The detailed
+       router rips up and reroutes neighbours and clock trunks whatever their wire
+       type, so a neighbour on Metal5 and Via4 would be rerouted and the mask set
+       would grow.
+     - medium
+     - The edit nets are routed in a scratch database read from the DEF, with
+       every other net held as special wiring, on Metal1 to Metal4 only, and
+       their wiring is spliced into the database. The rerouted-net goal is set
+       from the edit list's nets.
+     - sign-off's frozen check with the held layers and the ``nets_rerouted``
+       goal; ``make eco-mask-list``
+   * - R32-3
+     - The register's leaf could be behind a clock gate. Many ``clk`` registers
+       sit behind clock gates since release 2.0, and a register on a gated leaf
+       would lose credits while the gate is closed, or count one credit in every
+       cycle of a closed gate.
+     - medium
+     - The leaf must be on the ungated ``clk`` tree, a rule applied before
+       distance, and the arrival report gives each candidate leaf's path from
+       ``clk``.
+     - ``make eco-check-spare-leaves`` (the register's leaf, its sinks and its
+       path from ``clk``); the ECO bench's credit tests
+   * - R32-4
+     - Left off the chains, the register would hold 0 at every capture, so stuck-at
+       faults on its output, the increment term and the ``out_credit`` input cells
+       would go undetected, and shift hold from the chain predecessor can fail
+       within the 0.24 ns spread of ``clk`` at fast.
+     - medium
+     - The register joins the nearest ``clk`` chain in metal between two
+       neighbours, with the group's buffer allowed on the shift path for hold. It
+       needed none: shift hold into the register is +0.035 ns at fast.
+     - ``make eco-scan-shift`` on the ECO's netlist with its chain list, ``make
+       eco-check-chains`` with chain 4 at 1,023

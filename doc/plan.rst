@@ -1262,3 +1262,165 @@ only the central VDD! pins and the TopMetal1 straps and is 304.60 um long, where
 the other VDD straps are 408.12 um and the VSS straps 396.88 um. The cut ends
 would carry no current, since no pin or via lies under them, so the cut is kept,
 and the floorplan reference holds every bank's Metal5 straps to their lengths.
+
+ECO 2 (release 3.2)
+-------------------
+
+Release 3.2 is release 3.1 with one change of function, made on release 3.1's
+final database with its spare cells, so that only metal and via masks change. The
+next chip's serializer has a ten-word input buffer and sends each credit from a
+register at its own end of the channel, with no time left for logic behind the
+block's pin. The block therefore counts 10 credits and captures ``out_credit`` in
+a register r before the count sees it (Palila-RDM interface, Credit count).
+
+Credit arithmetic
+~~~~~~~~~~~~~~~~~
+
+A credit returned in cycle t is in r in cycle t + 1, is spent in cycle t + 2 at
+the earliest, and its word is on the bus in cycle t + 3. With a return delay of d
+cycles each credit serves one word every d + 3 cycles, so one word per cycle
+needs d + 3 <= C. With 10 credits d may be at most 7, which is the new
+serializer's contract. Release 3.1's 8 credits with the register would allow a
+delay of 5 only, and 10 credits with a delay of 8 leave one idle cycle in every
+11. The credit-link model shows both limits (``make eco-model``). The grant loop
+reads only C > 0 and is not changed, so merge capacity stays one word per core
+cycle.
+
+The ECO's form
+~~~~~~~~~~~~~~
+
+Release 3.1's RTL, bench, reference model, constraints and flow scripts stay as
+they are, and ``make`` still rebuilds its database exactly. The change lives in
+``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl.patch``, ``bench.patch``, ``model.patch``, ``credit_link.patch``,
+       ``unit.patch``
+     - the merger change, and the bench, reference model, credit-link model and
+       merger unit bench for it, which ``make eco-src`` applies to a copy in
+       ``build/eco2/src``
+   * - ``design.json``
+     - the design description of the patched copy, read by sign-off
+   * - ``eco2.mk``, ``checks.mk``, ``views.mk``
+     - the ECO's targets, included by the Makefile
+   * - ``arrival.tcl``
+     - the arrival report that chose the register's group and leaf
+   * - ``edit.tcl``
+     - the edit list, which ``reconnect.tcl`` applies
+   * - ``route.py``, ``splice.py``, ``final.tcl``
+     - the scratch route, the splice of its wiring, and the fill, extraction and
+       netlist of the final step
+
+The patched RTL is synthesised alone with release 3.1's settings (``make
+eco-synth``). That netlist is the reference for equivalence and for the new
+cone's function, and is not laid out.
+
+Register and leaf
+~~~~~~~~~~~~~~~~~
+
+The register must be on the ungated ``clk`` tree, because a leaf behind a clock
+gate would drop credits while the gate is closed. Hold binds on both sides of it
+at fast. ``make eco-arrival`` reports, on release 3.1's final database and
+extraction with the fast corner alone, the earliest arrival at every node of the
+``out_credit`` path and, for each spare flop within 300 um of the credit logic,
+the leaf that it left, the clock at that leaf and the leaf's path from ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node or leaf
+     - Earliest arrival, fast (ns)
+   * - ``input8830/X`` (the pin's buffer, at the south edge)
+     - 1.007 (fall)
+   * - ``_26441_/B1``, ``_26432_/A`` (the count's readers, 820 um north)
+     - 1.039 (fall)
+   * - the four count registers' D pins
+     - 1.20 to 1.28, hold slack +0.249 to +0.291
+   * - clock at the count registers
+     - 0.951 to 0.962
+   * - leaf ``clkbuf_leaf_32_clk_regs`` of group 43 (70 um from the logic, no sink)
+     - 0.904
+   * - leaf ``clkbuf_leaf_23_clk_regs`` of group 44 (122 um, 6 sinks)
+     - 0.950
+
+Every candidate leaf hangs from ``clk`` through buffers of the register tree
+alone. The input path needs no added delay: release 3.1 drives ``out_credit``
+820 um north from a sg13g2_buf_1 at the pin, and its far end is reached about
+0.1 ns after the clock at the leaves, so a register at the far end takes the
+existing wire as its hold delay and the count sees r's clock-to-output in place
+of the pin. The register is therefore ``spare_g43_flop1``, the nearest spare
+flop, on the empty leaf that it left, with D on the pin's buffer net and no
+buffer between.
+
+Edit list
+~~~~~~~~~
+
+``eco/edit.tcl`` reconnects ten cells, seven of them spare cells of group 43, on
+15 nets, five of them new. No cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - credit register r: CLK from its tie to ``clknet_leaf_32_clk_regs``, D on
+       ``net8830``, Q on ``eco_credit_return``; RESET_B stays on the core reset
+       and SCE on ``scan_en``
+     - ``spare_g43_flop1``
+   * - the count's two readers of ``out_credit`` read r
+     - ``_26432_`` (inverter), ``_26441_`` (o21ai, input B1)
+   * - ``credit_count[1]`` resets to 1: its flop holds the inverse, with an
+       inverter before D and one after Q, which drives the bit's functional loads
+     - ``spare_g43_inv0``, ``spare_g43_inv1``
+   * - ceiling 10 in place of 8: ``_26441_`` gates the increment with the inverse
+       of ``count[3]`` or A2, and A2 changes from ``count[2] | count[1] |
+       count[0]`` (count != 8) to ``count[2] | count[0] | !count[1]`` (count != 10)
+     - ``spare_g43_nor0``, ``spare_g43_nand0``
+   * - the scan path behind ``credit_count[1]`` keeps the stored bit
+     - ``hold13639``
+   * - r joins ``clk`` chain 4 between
+       ``g_port[1].u_port.u_prefetch_queue.g_slot[2].entry[17]`` and
+       ``g_port[1].u_port.u_prefetch_queue.out_data[5]``, the pair beside group 43
+       whose link it lengthens least (3.5 um)
+     - ``spare_g43_flop1`` (SCD), ``out_data[5]`` (SCD)
+
+Count bits 0, 2 and 3 and the rest of the cone are release 3.1's cells. Bit 3
+already resets to 1 in release 3.1 and is held inverted by its flop, as synthesis
+maps every register that resets to 1. Chain 4 grows from 1,022 to 1,023 flops,
+and the ECO's chain list is ``build/eco2/pnr/7_final_chains.txt``, which the
+views carry as ``palila_rdm_scan_chains.txt``.
+
+Routing
+~~~~~~~
+
+The detailed router rips up and reroutes neighbours and clock trunks on a routed
+database, whatever their wire type, so the edit nets are routed alone:
+
+#. ``reconnect``: release 3.1's Metal1 to Metal4 fill is removed, the edit list is
+   applied and the wiring of the 15 edit nets is taken off; the database and its
+   DEF are written.
+#. ``route``: a scratch database is read from that DEF, every other net's wiring
+   becomes special wiring of its net (segments and vias from the database, the
+   router's patches from the DEF), and global and detailed routing run on Metal1
+   to Metal4 for the edit nets alone.
+#. ``splice``: the edit nets' wiring is read from the scratch DEF and written into
+   the edit database by the wire encoder. Every other net keeps its wiring as
+   signed off.
+#. ``final``: the antenna check, the Metal1 to Metal4 fill drawn again with
+   ``flow/density_fill.json``'s rules for those layers, extraction at the three
+   corners, and the GDS with its Activ fill from the base layers.
+
+Antennas would be repaired only by layer changes and group 43's diodes. The check
+found none on the routed edit nets, so the diodes stay unconnected.
+
+Masks
+~~~~~
+
+Only Metal1 to Metal4 and Via1 to Via3 can change, with their fill. Sign-off's
+``[frozen]`` table holds the base layers and Metal5, Via4, TopVia1 and TopMetal1
+to release 3.1's, and ``make eco-mask-list`` lists every GDS layer that differs
+from release 3.1's GDS with its changed area, as the mask list for the order.

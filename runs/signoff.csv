@@ -15,3 +15,19 @@ palila_rdm,setup_slack_ns,0.914072
 palila_rdm,synth_cells,23674
 palila_rdm,timed_endpoints,40924
 palila_rdm,wire_length_um,2.63909e+06
+palila_rdm_eco2,bench_lost_words,0
+palila_rdm_eco2,bench_merge_bubbles,0
+palila_rdm_eco2,bench_sustained_mwps,100
+palila_rdm_eco2,cell_area_um2,873967
+palila_rdm_eco2,core_area_um2,2.07193e+06
+palila_rdm_eco2,die_area_um2,2.209e+06
+palila_rdm_eco2,excepted_endpoints,5804
+palila_rdm_eco2,exceptions,10
+palila_rdm_eco2,hold_slack_ns,0.008986
+palila_rdm_eco2,max_delays_ns,8.5
+palila_rdm_eco2,period_ns,8.5
+palila_rdm_eco2,power_mw,11.5258
+palila_rdm_eco2,setup_slack_ns,0.826482
+palila_rdm_eco2,synth_cells,23603
+palila_rdm_eco2,timed_endpoints,40930
+palila_rdm_eco2,wire_length_um,2.64013e+06
