@@ -826,6 +826,6 @@ and at the ceiling of 10, and no fault was found in it.
      - medium
      - The register joins the nearest ``clk`` chain in metal between two
        neighbours, with the group's buffer allowed on the shift path for hold. It
-       needed none: shift hold into the register is +0.035 ns at fast.
+       needed none: shift hold into the register is +0.032 ns at fast.
      - ``make eco-scan-shift`` on the ECO's netlist with its chain list, ``make
        eco-check-chains`` with chain 4 at 1,023

@@ -4,12 +4,41 @@ Palila-RDM integration notes
 Palila-RDM is delivered as a hard block for the chip top. This document gives
 what the chip team needs to place, power, clock and time it. Port behaviour is in
 the interface document (Palila-RDM interface), and the floorplan and budgets are
-derived in the plan (Palila-RDM plan). The current release is 3.1, whose
-abstract, pins and supplies are release 3.0's, and the next section gives what
-changed with it. The other figures are release 3.0's, measured on the recording
-build of run 023, whose layout the release build of commit 9e36998 reproduced
-(run 025), unless a section names another release. Figures that involve
-the SRAMs rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist.
+derived in the plan (Palila-RDM plan). The current release is 3.2, an ECO in metal
+and vias on release 3.1 whose abstract, pins and supplies are release 3.0's, and
+the next two sections give what changed with releases 3.2 and 3.1. The other
+figures are release 3.0's, measured on the recording build of run 023, whose
+layout the release build of commit 9e36998 reproduced (run 025), unless a section
+names another release. Figures that involve the SRAMs rest on the kit's Liberty
+views of RM_IHPSG13_1P_512x32_c2_bm_bist.
+
+Release 3.2
+-----------
+
+Release 3.2 (Palila-RDM release 3.2, run 028) is release 3.1 with ten credits and
+``out_credit`` captured in a register before the credit count, made in metal and
+via masks only on release 3.1's layout (Palila-RDM plan, ECO 2 (release 3.2)). It
+needs the next chip's serializer: a ten-word input buffer, and the credit of a
+word delivered in cycle u returned no later than cycle u + 7 (Palila-RDM
+interface, Credit count). With release 3.1's eight-word serializer it would
+overrun the buffer. At the chip top nothing else changes:
+
+* The LEF abstract equals release 3.1's below its first line (``make
+  eco-check-lef``), so the outline, pins, supply pins and blockages are release
+  3.0's.
+* ``clk``'s mean latency to its registers and SRAMs is within 0.1 ns of release
+  3.1's at slow and fast (``make eco-check-clock-latency``).
+* Chain 4 is one flop longer, 1,023 in place of 1,022, with the credit register
+  at place 958 (``palila_rdm_scan_chains.txt``). The tester's pattern set must be
+  made again for it.
+* The masks that change are Metal1 to Metal4 and Via1 to Via3 with their fill
+  (``make eco-mask-list``); the base layers, Metal5, Via4, TopVia1 and TopMetal1
+  are release 3.1's.
+
+The new ``out_credit`` arcs are those of a pin that drives one register through
+about 1,160 um of wire, where release 3.1's pin fed the count logic. ``make
+eco-compare-models`` matches every arc of release 3.2's twelve models with
+release 3.1's and gives the differences below, new minus old.
 
 Release 3.1
 -----------
@@ -588,7 +617,10 @@ Scan
    * - 0 to 3
      - ``p0_clk`` to ``p3_clk``
      - 1,431 each, the seven falling-edge capture flops first
-   * - 4 to 6
+   * - 4
+     - ``clk``
+     - 1,023 (1,022 in release 3.1 and earlier)
+   * - 5 and 6
      - ``clk``
      - 1,022 each
    * - 7
@@ -602,7 +634,8 @@ functional operation ``test_mode`` and ``scan_en`` are 0.
 Serializer
 ----------
 
-The serializer is in the ``clk`` domain and is reset by ``rst_n``. It must return
-the credit of each word it receives no later than 6 cycles after the word was on
-``out_valid``, and holds up to 8 words. At that contract the block delivers one
-word per cycle.
+The serializer is in the ``clk`` domain and is reset by ``rst_n``. For release 3.2
+it must return the credit of each word it receives no later than 7 cycles after
+the word was on ``out_valid``, and holds up to 10 words. Releases 3.1 and earlier
+need a return within 6 cycles and hold up to 8 words. At either contract the
+block delivers one word per cycle.

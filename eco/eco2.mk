@@ -138,3 +138,53 @@ eco: $(ECO_ARRIVAL) $(ECO_PNR)/7_final.gds $(ECO_FINAL_NETLIST) $(ECO_NETLIST)
 	@grep -h "^reconnect: [0-9]\|^route:\|^splice: [0-9]\|^final:" $(ECO_PNR)/logs/7_1_edit.log $(ECO_PNR)/logs/7_2_route.log \
 		$(ECO_PNR)/logs/7_2_splice.log $(ECO_PNR)/logs/7_final.log
 
+
+# the project's checks of release 3.1 that read the layout, on the ECO's
+.PHONY: eco-check-macros eco-check-fill eco-check-fill-cases eco-new-paths eco-signoff eco-picture
+
+eco-check-macros: $(ECO_PNR)/7_final.gds $(ECO_NETLIST)
+	tclsh scripts/check_macro_names.tcl $(ECO_NETLIST) $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.gds
+
+eco-check-fill: $(ECO_PNR)/7_final.odb
+	FILL_DB=$< $(OPENROAD) scripts/check_fill.tcl
+
+eco-check-fill-cases: $(ECO_PNR)/7_final.odb
+	tests/cases/fill/run.sh $< $(ECO_WORK)/tests/fill
+
+# slack of the new paths (pin to register, register to count, shift into and out of the register) at slow and fast
+eco-new-paths: $(ECO_PNR)/7_final.odb eco/new_paths.tcl
+	mkdir -p $(ECO_WORK)/reports
+	for check in slow:max fast:min; do \
+		corner=$${check%:*}; rc=$${check#*:}; \
+		for mode in func shift; do \
+			CORNER=$$corner MODE=$$mode DATABASE=$< SPEF=$(ECO_PNR)/7_final_$$rc.spef \
+				REPORT=$(ECO_WORK)/reports/new_paths_$${corner}_$$mode.txt $(OPENROAD) eco/new_paths.tcl \
+				> $(ECO_WORK)/reports/new_paths_$${corner}_$$mode.log 2>&1 || { tail -5 $(ECO_WORK)/reports/new_paths_$${corner}_$$mode.log; exit 1; }; \
+		done; \
+	done
+	cat $(ECO_WORK)/reports/new_paths_*.txt | tee $(ECO_WORK)/reports/new_paths.txt
+
+include eco/checks.mk
+include eco/views.mk
+
+ECO_CHECKS := eco-check-floorplan eco-check-macros eco-check-chains eco-check-fill eco-check-fill-cases eco-fill-timing \
+	eco-scan-shift eco-four-state eco-check-lef eco-check-clock-latency eco-check-sram-clock eco-check-spare-leaves \
+	eco-mask-list eco-new-paths
+
+# sign-off of the ECO and its own checks, each of which runs, and any failure fails the target
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/palila_rdm_eco2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_CHECKS); do \
+		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the wiring that the edit added around the register, group 43 in the channel row and the credit logic below it,
+# on Metal1 to Metal4 and their vias, over the cells' Activ
+runs/eco2_edit.png: $(PNR_DIR)/6_final.gds $(ECO_PNR)/7_final.gds scripts/edit_picture.py
+	klayout -zz -r scripts/edit_picture.py -rd before=$(PNR_DIR)/6_final.gds -rd after=$(ECO_PNR)/7_final.gds \
+		-rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=1400 -rd window="615 835 760 900"
+	rm -f $@.gds
+
+eco-picture: runs/eco2_edit.png
