@@ -1359,7 +1359,7 @@ buffer between.
 Edit list
 ~~~~~~~~~
 
-``eco/edit.tcl`` reconnects ten cells, seven of them spare cells of group 43, on
+``eco/edit.tcl`` reconnects ten cells, five of them spare cells of group 43, on
 15 nets, five of them new. No cell is added, removed, moved or resized.
 
 .. list-table::

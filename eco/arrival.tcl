@@ -127,6 +127,8 @@ foreach inst [$block getInsts] {
         }
     }
     set arrivals [lsort -real $arrivals]
+    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    set at_driver [get_property $output arrival_min_rise]
     lassign [clock_path $driver] path fault
     set gates {}
     foreach cell $path {
@@ -134,9 +136,9 @@ foreach inst [$block getInsts] {
             lappend gates $cell
         }
     }
-    puts $report [format "%s at %.1f %.1f, %.0f um, %s, leaf %s (%d sinks), sink clock %s to %s ns, %s" \
+    puts $report [format "%s at %.1f %.1f, %.0f um, %s, leaf %s (%d sinks), clock %s ns at the leaf driver, %s to %s ns at its sinks, %s" \
         [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance $domain [$leaf getName] [llength $arrivals] \
-        [ns [lindex $arrivals 0]] [ns [lindex $arrivals end]] \
+        [ns $at_driver] [ns [lindex $arrivals 0]] [ns [lindex $arrivals end]] \
         [expr {$fault ne "" ? "path: $fault" : ([llength $gates] ? "behind [join $gates {, }]" : "ungated")}]]
     puts $report "    [join $path { <- }]"
 }
