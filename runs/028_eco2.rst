@@ -62,9 +62,9 @@ new:
     final: 0 nets with antenna violations
     final: 219791 Metal1 to Metal4 fill shapes drawn, 85331 kept on Metal5 and TopMetal1
 
-The scratch route took about 70 s and put 2,455 um on Metal1 to Metal4 (51,
-1,337, 1,041 and 26 um at the global route; the detailed route moved most of
-``net8830`` to a Metal4 trunk of 1,116 um), none above. The two markers are the
+The detailed route of the scratch database took 146 s and ended with 2,427 um and
+141 vias on Metal1 to Metal4 (51, 232, 1,026 and 1,116 um), none above; most of
+it is ``net8830``, 1,158 um from the pin's buffer to the register. The two markers are the
 clock rule's spacing of 0.42 um at the output pin of ``spare_g43_inv0``, which
 lies 0.275 um from the Metal2 of ``clknet_0_g_port[1].u_port.u_prefetch_queue.g_slot[0].u_gate.gclk``
 (the layer's spacing is 0.21 um). Sign-off's routing check, which holds rule
