@@ -64,6 +64,15 @@ The model leaves out the round robin over the five sources, the serializer's
 uplink side and the length of the reset, since nothing changes while the core is
 in reset.
 
+Release 3.2 runs the credit link with the credit register r between ``out_credit``
+and the count (the patch ``eco/credit_link.patch``, run by ``make eco-model``). The
+model then holds r as well, the invariant becomes C + r + ``out_valid`` + owed
+credits = CREDITS, and one word per cycle needs CREDITS >= RETURN_DELAY + 3, so the
+smallest colliding size is 4 credits with RETURN_DELAY = 1. The contract size of
+10 credits with RETURN_DELAY = 7 passes, and two runs must violate the one word
+per cycle invariant, and do: 10 credits with RETURN_DELAY = 8, and release 3.1's
+8 credits with RETURN_DELAY = 7.
+
 FIFO pipeline
 -------------
 

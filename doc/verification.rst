@@ -569,6 +569,38 @@ counter's saturation constant (``rtl/parity_check.sv``, line 96), which only the
 extra bench reaches; with the extra bench, as in the recording build's run
 without the release bars, 30 of 30 are caught and both coverages are 100%.
 
+Release 3.2
+-----------
+
+Release 3.2's bench, reference model and merger unit bench are release 3.1's with
+the patches ``eco/bench.patch``, ``eco/model.patch`` and ``eco/unit.patch``, which
+``make eco-src`` applies to a copy in ``build/eco2/src``; the sign-off level
+``palila_rdm_eco2`` runs them on the patched RTL, its synthesis and the ECO's
+final netlist. The serializer model holds up to 10 words and fails on an eleventh,
+returns each credit 1 to 7 cycles after its word in random runs and exactly 7
+cycles after it in the exact runs, and every cycle's checks use the release 3.2
+rule (a credit usable two cycles after its return). The ``credits`` run, which
+shares a bench run with ``resets,spare_reset`` since sign-off takes at most twelve,
+expects exactly 10 words with no credit returned after a core reset, after a reset
+with every credit outstanding, with a credit in the register, with a credit in
+every reset cycle including the last and after spurious credits at the full count,
+and exactly one word per cycle over 3,000 cycles with every credit returned after
+7.
+
+On the patched RTL the level's bench passed 20 of 20 items at 100.0 M words/s with
+no lost word or bubble, coverage was 100% of lines and 99.3% of branches by the
+own bench, and the mutants check caught 29 of 30 and 20 of 20 with it (run 028).
+The patched bench on release 3.1's merger failed 7 of its 13 runs (for example
+"after a core reset: 8 words sent on 10 credits", "2667 words in 3000 cycles with
+every credit returned after 7 cycles"), and ``make eco-model`` passed its seven
+runs, the two that must violate one word per cycle among them.
+
+A credit held in r when a core reset begins, and one returned in the last reset
+cycle, cannot be seen at the ports: the count's ceiling of 10 absorbs it, and the
+core stays in reset for two more edges. A mutant that removed r's reset would
+therefore survive the ``credits`` run; the four-state simulation of the ECO's
+netlists sees r's reset value only through the count.
+
 Known limits
 ------------
 
