@@ -598,8 +598,7 @@ runs, the two that must violate one word per cycle among them.
 A credit held in r when a core reset begins, and one returned in the last reset
 cycle, cannot be seen at the ports: the count's ceiling of 10 absorbs it, and the
 core stays in reset for two more edges. A mutant that removed r's reset would
-therefore survive the ``credits`` run; the four-state simulation of the ECO's
-netlists sees r's reset value only through the count.
+therefore survive the ``credits`` run.
 
 Known limits
 ------------
