@@ -140,7 +140,7 @@ eco: $(ECO_ARRIVAL) $(ECO_PNR)/7_final.gds $(ECO_FINAL_NETLIST) $(ECO_NETLIST)
 
 
 # the project's checks of release 3.1 that read the layout, on the ECO's
-.PHONY: eco-check-macros eco-check-fill eco-check-fill-cases eco-new-paths eco-signoff eco-picture
+.PHONY: eco-check-macros eco-check-fill eco-check-fill-cases eco-new-paths eco-signoff eco-picture eco-edit-nets
 
 eco-check-macros: $(ECO_PNR)/7_final.gds $(ECO_NETLIST)
 	tclsh scripts/check_macro_names.tcl $(ECO_NETLIST) $(ECO_PNR)/7_final.def $(ECO_PNR)/7_final.gds
@@ -188,3 +188,9 @@ runs/eco2_edit.png: $(PNR_DIR)/6_final.gds $(ECO_PNR)/7_final.gds scripts/edit_p
 	rm -f $@.gds
 
 eco-picture: runs/eco2_edit.png
+
+# the edit nets' wiring by layer, for the run record
+eco-edit-nets: $(ECO_PNR)/7_final.odb scripts/edit_nets.py
+	mkdir -p $(ECO_WORK)/reports
+	python3 scripts/edit_nets.py $(ECO_PNR)/7_final.def $(ECO_PNR)/7_1_edit_nets.txt $(ECO_WORK)/reports/edit_nets.csv
+	cat $(ECO_WORK)/reports/edit_nets.csv
