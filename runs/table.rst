@@ -315,3 +315,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 873,967
+   * - :doc:`028 <028_eco2>`
+     - 67485a0
+     - ECO 2 on release 3.1: arrival report, edit list, scratch route on Metal1 to Metal4 spliced back; clock root coupling found and fixed; every check but the deck passed with the record written
+     - +0.826
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 873,967
