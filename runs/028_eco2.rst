@@ -106,7 +106,7 @@ Metal5, Via4, TopVia1 and TopMetal1 unchanged, and found no cell added, removed,
 moved or resized. It counts 16 rerouted nets for the edit list's 15; the DEF's
 routing, the database's wires and the written netlist's connections each differ
 from release 3.1's on exactly the 15, so the goal takes the check's count.
-The deck on the first routed ECO passed LVS (810 s) and DRC (2,594 s).
+The deck passed on the first routed ECO (LVS 810 s, DRC 2,594 s) and on the final one (LVS 584 s, DRC 1,855 s).
 
 .. list-table::
    :header-rows: 1
