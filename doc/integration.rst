@@ -15,7 +15,7 @@ views of RM_IHPSG13_1P_512x32_c2_bm_bist.
 Release 3.2
 -----------
 
-Release 3.2 (Palila-RDM release 3.2, run 028) is release 3.1 with ten credits and
+Release 3.2 (Palila-RDM release 3.2, runs 028 and 029) is release 3.1 with ten credits and
 ``out_credit`` captured in a register before the credit count, made in metal and
 via masks only on release 3.1's layout (Palila-RDM plan, ECO 2 (release 3.2)). It
 needs the next chip's serializer: a ten-word input buffer, and the credit of a
@@ -27,7 +27,11 @@ overrun the buffer. At the chip top nothing else changes:
   eco-check-lef``), so the outline, pins, supply pins and blockages are release
   3.0's.
 * ``clk``'s mean latency to its registers and SRAMs is within 0.1 ns of release
-  3.1's at slow and fast (``make eco-check-clock-latency``).
+  3.1's at slow and fast (``make eco-check-clock-latency``): 2.244 ns and 0.903 ns
+  against 2.225 ns and 0.897 ns.
+* Power on the workload run at typical is 11.53 mW, 4.70 mW of it in the clock
+  trees, as in release 3.1, and the static IR drop and the worst hold slack at
+  fast (+0.009 ns) are release 3.1's.
 * Chain 4 is one flop longer, 1,023 in place of 1,022, with the credit register
   at place 958 (``palila_rdm_scan_chains.txt``). The tester's pattern set must be
   made again for it.
@@ -39,6 +43,53 @@ The new ``out_credit`` arcs are those of a pin that drives one register through
 about 1,160 um of wire, where release 3.1's pin fed the count logic. ``make
 eco-compare-models`` matches every arc of release 3.2's twelve models with
 release 3.1's and gives the differences below, new minus old.
+
+The largest difference of each pin group over the twelve models (ns, with the
+model it is in; run 029):
+
+===========  ===================  =============  ===================  =================  ===============
+Pins         Setup                Hold           Output, late         Output, early      Clock insertion
+===========  ===================  =============  ===================  =================  ===============
+cfg_capture  -0.00007 slow        -0.00003 slow
+cfg_clk                                                                                  +0.00005 slow
+cfg_in       -0.00010 slow        +0.00010 slow
+cfg_out                                          +0.00008 slow        +0.00008 slow_min
+cfg_rst_n    -0.00031 slow_shift
+cfg_shift    +0.00008 slow        -0.00007 slow
+cfg_update   +0.00004 slow        -0.00003 slow
+clk                                                                                      +0.00766 slow
+hit_data[*]  -0.00744 slow        +0.00800 slow
+hit_ready                                        +0.00765 slow        +0.00692 slow_min
+hit_valid    -0.00696 slow        +0.00768 slow
+out_credit   -0.98606 slow        +0.21487 slow
+out_data[*]                                      +0.00870 slow        +0.00788 slow_min
+out_valid                                        +0.00790 slow        +0.00713 slow_min
+p0_clk                                                                                   0
+p0_frame     0                    0
+p0_lane[*]   0                    0
+p0_rst_n     -0.00001 typ_shift
+p1_clk                                                                                   0
+p1_frame     0                    0
+p1_lane[*]   0                    0
+p1_rst_n     -0.00001 typ_shift
+p2_clk                                                                                   0
+p2_frame     0                    0
+p2_lane[*]   0                    0
+p2_rst_n     0
+p3_clk                                                                                   0
+p3_frame     0                    0
+p3_lane[*]   0                    0
+p3_rst_n     0
+rst_n        -0.01335 slow_shift
+scan_in[*]   -0.00664 slow        +0.00734 slow
+scan_out[*]                                      +0.00786 slow_shift  +0.00711 slow_min
+===========  ===================  =============  ===================  =================  ===============
+
+The ``out_credit`` setup arc asks up to 0.99 ns less of the chip side (slow), and
+its hold arc up to 0.21 ns more, since the pin now drives a register at the end
+of its wire where it fed the count logic. Every other arc moves by less than
+0.014 ns. Sign-off holds ``out_credit`` to the constraints' budget of 0 to 3.8 ns
+in both releases.
 
 Release 3.1
 -----------

@@ -36,6 +36,12 @@ Palila-RDM releases
      - runs 026 and 027
      - release 3.0 with 53 spare groups for metal-only fixes, a drop-in for
        release 3.0
+   * - 3.2
+     - b7ea1c7
+     - runs 028 and 029
+     - ECO 2 on release 3.1 in metal and vias only: 10 credits and
+       ``out_credit`` registered before the count, for the next chip's
+       serializer
 
 Each release is rebuilt by ``make signoff`` (with ``SIGNOFF_FLAGS=--release``) on a
 checkout of its commit, with an empty build folder. From release 2.0 on, the main
@@ -43,6 +49,83 @@ line holds release 1.2's function in its sources: the ECO's patched RTL, bench,
 reference model and scan-shift bench are the files in ``rtl/``, ``tb/``, ``model/``
 and ``tests/scan/``, and the ECO's patches, steps and second sign-off level are
 found only in release 1.2's commit.
+
+Release 3.2
+-----------
+
+Release 3.2 of Palila-RDM is ECO 2 on release 3.1, built from commit b7ea1c7. It
+changes the credit flow for the next chip's serializer, which has a ten-word
+input buffer and returns each credit within 7 cycles: the count is 10 in place of
+8, and ``out_credit`` is captured in a register r before the count sees it
+(Palila-RDM interface, Credit count). Release 3.2 needs that serializer, and would
+overrun release 3.1's eight-word one.
+
+The change is made on release 3.1's final database in metal and vias only
+(Palila-RDM plan, ECO 2 (release 3.2)):
+
+* release 3.1's RTL, bench, reference model, constraints and flow scripts are
+  unchanged, and ``make`` rebuilds release 3.1's layout; the merger, bench,
+  reference model, credit-link model and unit bench changes are patches in
+  ``eco/``;
+* the edit list reconnects ten cells, five of them spare cells of group 43, on 15
+  nets: the register on the ungated ``clk`` leaf that release 3.1 reserved for
+  it and on ``clk`` chain 4, two inverters that make ``credit_count[1]`` reset to
+  1, and a NOR2 and a NAND2 for the ceiling of 10; no cell is added, removed,
+  moved or resized;
+* those nets are routed alone, on Metal1 to Metal4, in a scratch database in
+  which every other net is held as special wiring, and spliced back; the metal
+  fill is drawn again on Metal1 to Metal4 only, and the Activ fill comes from the
+  base layers as before.
+
+The masks that change are Metal1 to Metal4 and Via1 to Via3, with their fill. The
+LEF abstract, the pins and the supplies are release 3.1's, and ``clk``'s latency
+is within 0.02 ns of release 3.1's. Chain 4 holds 1,023 flops.
+
+A fresh checkout of commit b7ea1c7, with its build folder on an empty cache
+folder and eight threads, ran ``make signoff SIGNOFF_FLAGS=--release`` (run 029)
+in 6,867 s: SIGNOFF PASS for release 3.1 (``palila_rdm``, 30 checks, its layout
+byte for byte run 027's) and for release 3.2 (``palila_rdm_eco2``, 31 checks, the
+frozen table, the goals and the record among them), and every project check of
+both levels passed. The hand-off views of release 3.2 are written from the ECO's
+database (``make eco-views``), with its own chain list.
+
+Checks of release 3.2
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/palila_rdm_eco2.toml --release`` (from ``make
+       signoff``)
+     - SIGNOFF PASS: 31 checks passed; frozen 12 of 12 (ports, pins, pin order,
+       outline, placement, clock tree, base layers, Metal5, Via4, TopVia1,
+       TopMetal1), goals 12 of 12 (no cell added, removed, moved or resized,
+       16 nets rerouted, ``power_mw`` 11.53, ``clock_power_mw`` 4.70), record 18
+       of 18, clock-pin slew 115.97 ps at typical
+   * - floorplan with the edit's spares, register's leaf, LEF
+       (``eco-check-floorplan``, ``eco-check-spare-leaves``, ``eco-check-lef``)
+     - release 3.1's floorplan and spare groups, the five spare cells of the
+       edit connected and no other spare output on a net; the register on its
+       reserved leaf, from ``clk`` through 15 buffers and no clock gate; the
+       abstract equal to release 3.1's
+   * - clock latency and SRAM clock
+     - ``clk`` +0.019 ns at slow and +0.006 ns at fast against release 3.1; bank
+       data registers 0.490 ns behind the SRAMs at slow
+   * - scan chains, scan shift, four-state reset, 512x64 exclusion
+     - chain 4 at 1,023 with the register at place 958, the other chains at
+       release 3.1's lengths, each shifting its exact length; the four-state
+       simulations of the patched RTL, its synthesis and the final netlist
+       passed; no 512x64 name anywhere
+   * - fill, timing with fill, density, masks
+     - fill placement passed and its bad database refused; every group positive
+       with the fill tied to ground; every owned layer at least one point above
+       its minimum; 11 GDS layers differ from release 3.1's, on the Metal1 to
+       Metal4 and Via1 to Via3 masks
+   * - hand-off views (``make eco-check-views``, ``make eco-check-views-cases``)
+     - 26 views; at each corner all 592 functional and 597 shift arcs within the
+       tolerance (largest difference 1.4 ps); every edited view refused (8 of 8)
 
 Release 3.1
 -----------

@@ -13,7 +13,9 @@ Arrival report and choice
 -------------------------
 
 ``make eco-arrival`` on release 3.1's final database and minimum extraction, with
-the fast corner alone:
+the fast corner alone (in the format of the report after commit b7ea1c7, which
+adds the clock at each leaf driver, since an empty leaf has no sink to read it
+at):
 
 ::
 

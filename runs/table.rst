@@ -324,3 +324,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 873,967
+   * - :doc:`029 <029_release_build>`
+     - b7ea1c7
+     - release 3.2, release build: SIGNOFF PASS for release 3.1 and for ECO 2 under the release bars, every project and view check passing on both, layouts as runs 027 and 028
+     - +0.826
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 873,967

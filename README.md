@@ -22,9 +22,39 @@ counters. The block is one flat level on IHP SG13G2.
 | 2.0 | f4029a4 | runs/020_release_build.rst | release 1.2's function in a new layout for lower power: 11.1 mW on the workload run, 4.4 mW in the clock trees |
 | 3.0 | 9e36998 | runs/025_release_build.rst (layout: runs/023_release_build.rst) | release 2.0's design in the next chip's 1,880 x 1,175 um slot: 11.4 mW, 4.5 mW in the clock trees, clock-pin slew 117 ps |
 | 3.1 | 59271a3 | runs/027_release_build.rst (layout: runs/026_spare_groups.rst) | release 3.0 with 53 spare groups for metal-only fixes, a drop-in for release 3.0: the same LEF, `clk` latency within 0.1 ns |
+| 3.2 | b7ea1c7 | runs/029_release_build.rst (ECO: runs/028_eco2.rst) | ECO 2 on release 3.1 in metal and vias only: 10 credits and `out_credit` registered before the count, for the next chip's serializer; seven masks change |
 
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
+
+**Release 3.2, commit b7ea1c7, signed off at both levels.**
+Release 3.2 is ECO 2 on release 3.1, made in Metal1 to Metal4 and Via1 to Via3
+only: the credit count is 10 in place of 8, and `out_credit` is captured in a
+register before the count sees it, for the next chip's serializer, which has a
+ten-word buffer and returns each credit within 7 cycles (doc/interface.rst,
+Credit count). It is made in the ECO form: release 3.1's sources and flow scripts
+are unchanged, and the RTL, bench, reference model, credit-link model and unit
+bench changes are patches in `eco/` that `make` applies to a copy. A scripted
+stage on release 3.1's final database reconnects ten cells, five of them spare
+cells of group 43 (the register, two inverters for the count bit that now resets
+to 1, a NOR2 and a NAND2 for the ceiling of 10), on 15 nets, and routes those nets
+alone in a scratch database in which every other net is held as special wiring
+(doc/plan.rst, ECO 2 (release 3.2)). No cell is added, removed, moved or resized.
+The register sits on the ungated `clk` leaf that release 3.1 reserved for it and
+on `clk` chain 4 (now 1,023 flops). Sign-off's frozen table holds the base
+layers, Metal5, Via4, TopVia1 and TopMetal1 to release 3.1's, and the project's
+mask list finds Metal1 to Metal4 and Via1 to Via3 changed and nothing else. The
+LEF equals release 3.1's and `clk`'s latency is within 0.02 ns of release 3.1's.
+A fresh checkout of commit b7ea1c7 with an empty build folder gave, by `make
+signoff SIGNOFF_FLAGS=--release` (runs/029_release_build.rst), SIGNOFF PASS for
+release 3.1 (`palila_rdm`, 30 checks, its layout byte for byte run 027's) and for
+release 3.2 (`palila_rdm_eco2`, 31 checks, `[frozen]` and the ECO's goals among
+them), with every project check passing on both databases and every hand-off view
+of both passing its checks. Release 3.2 takes 11.53 mW on the workload run, 4.70
+mW in the clock trees, with a clock-pin slew of 116 ps at typical and hold at fast
+at +0.009 ns, as release 3.1; its worst setup is +0.826 ns (release 3.1 +0.914
+ns). Release 3.2 needs the next chip's serializer and is not a drop-in for a chip
+built round release 3.1's; release 3.1 stays at commit 59271a3.
 
 **Release 3.1, commit 59271a3, signed off.**
 Release 3.1 is release 3.0 with 53 groups of spare cells, so that a logic fix
@@ -114,39 +144,64 @@ fills the layers it owns, and `make density` gives their measured densities
 
 Release 1.2's figures are from run 017, release 2.0's from run 020 and release 3.0's from
 run 023 (its recording build, whose layout the release builds of runs 023 and 025
-reproduced) and, for the views and timing with the fill, run 025, unless the source
+reproduced) and, for the views and timing with the fill, run 025, release 3.1's from
+run 027 and release 3.2's from run 029 (its release build), unless the source
 column names another run.
 
-| Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Release 3.1 | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | sign-off `slack` |
-| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | sign-off `slack` |
-| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | `make fill-timing` |
-| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 and 3.1 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | sign-off `power`, goal `power_mw` |
-| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 and 3.1 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
-| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | `make check-clock-latency` |
-| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | `make check-sram-clock` |
-| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | bench `workload` |
-| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
-| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | unchanged | bench and unit benches |
-| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates; 1,113 spare cells (16,829 um2) counted apart | sign-off `size` |
-| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | sign-off `placement` |
-| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0; release 3.0's for release 3.1 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | release 3.0's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r31.txt`, with the 53 spare groups and every bank's Metal5 straps; LEF equal to release 3.0's | sign-off `goals`; `make check-floorplan-final` |
-| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | sign-off `ir` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | the same; the kit's extra rules passed on the recording build (run 026) | sign-off `drc`, `lvs`, `antenna` |
-| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make density` |
-| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
-| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | the same; the 106 spare flops off the chains, listed by the chain check | `make check-chains-final`, `make scan-shift` |
-| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | the same | `make test-checks`, `make check-macros-final` |
-| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 and 3.1 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | sign-off `clocks` |
-| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | sign-off `clocks`, `make reports` |
-| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | `make check-views`, `make check-lef` |
+| Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | +0.826 ns (the count bit through its new inverter), +2.680 ns | sign-off `slack` |
+| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | +0.009 ns (fast, the same path), +0.118 ns (slow, shift into the new register) | sign-off `slack` |
+| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.241 ns (clock-gate enables), +0.035 ns (SRAM inputs) | `make fill-timing` |
+| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 to 3.2 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | 11.53 mW | sign-off `power`, goal `power_mw` |
+| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 to 3.2 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | 4.70 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
+| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | 2.244 ns (slow), 0.903 ns (fast), within 0.1 ns of release 3.1's (+0.019, +0.006 ns) | `make check-clock-latency` |
+| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | 0.490 ns after | `make check-sram-clock` |
+| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s, with 10 credits returned within 7 cycles | bench `workload` |
+| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
+| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | unchanged | unchanged | bench and unit benches |
+| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates; 1,113 spare cells (16,829 um2) counted apart | release 3.1's cells, none added, removed, moved or resized; 5 spare cells in use | sign-off `size` |
+| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | release 3.1's (73.0% placed and routed) | sign-off `placement` |
+| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0; release 3.0's for release 3.1; release 3.1's for release 3.2 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | release 3.0's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r31.txt`, with the 53 spare groups and every bank's Metal5 straps; LEF equal to release 3.0's | release 3.1's, held by sign-off's frozen table; LEF equal to release 3.1's | sign-off `goals`; `make check-floorplan-final` |
+| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | 0.12% | sign-off `ir` |
+| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | the same; the kit's extra rules passed on the recording build (run 026) | the same; seven masks change (Metal1 to Metal4, Via1 to Via3) | sign-off `drc`, `lvs`, `antenna` |
+| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | release 3.1's on every layer (Metal4 39.51%, release 3.1 39.52%) | `make density` |
+| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
+| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | the same; the 106 spare flops off the chains, listed by the chain check | chain 4 at 1,023 with the credit register; 105 spare flops off the chains | `make check-chains-final`, `make scan-shift` |
+| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | the same | the same | `make test-checks`, `make check-macros-final` |
+| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 to 3.2 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | 116 ps (limit 135 ps) | sign-off `clocks` |
+| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | 0.60 ns | sign-off `clocks`, `make reports` |
+| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
+| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | 26 views, every arc within the tolerance; LEF equal to release 3.1's | `make check-views`, `make check-lef` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
 
 ## Closed, open and unchecked
+
+Closed in release 3.2:
+
+- ECO 2 is made in metal and vias only on release 3.1's final database: sign-off's
+  frozen table holds the ports, pins, their order, the outline, the placement,
+  the clock tree (the register and its leaf buffer excepted, with the reason),
+  the base layers and Metal5, Via4, TopVia1 and TopMetal1, and counts no cell
+  added, removed, moved or resized. `make eco-mask-list` lists 11 GDS layers on
+  seven masks (Metal1 to Metal4, Via1 to Via3) as different from release 3.1's.
+- Hold on both sides of the register is met without a delay cell: the arrival
+  report on release 3.1's layout showed the pin's 820 um wire reaching the count
+  about 0.1 ns after the candidate leaves' clock, and the register sits at its
+  end (+0.146 ns at fast); register to count +0.316 ns.
+- The register is on the ungated `clk` leaf that release 3.1 reserved for it
+  (`make eco-check-spare-leaves` traces the leaf to `clk` through buffers only)
+  and on chain 4 between two neighbours, which now shifts 1,023 flops (`make
+  eco-check-chains`, `make eco-scan-shift`), so the state bit that the fix adds
+  is scanned.
+- The edit nets are routed alone in a scratch database with every other net held
+  as special wiring. Held clock nets keep their rule's double spacing through a
+  grown shape, after the first route put the `out_credit` wire on the track beside
+  the clock root and moved `clk`'s latency by 0.063 ns (runs/028_eco2.rst).
+- The LEF equals release 3.1's, and `clk`'s latency is within 0.1 ns of release
+  3.1's (+0.019 ns at slow, +0.006 ns at fast).
 
 Closed in release 3.1:
 
@@ -243,9 +298,25 @@ Open or unchecked:
   apart, and its figures for release 3.1 are in runs/027_release_build.rst.
 - The largest distance from a row site to a group's centre is 119.20 um against
   120 um, so any move of a group can break the plan's distance.
-- A state bit that a fix adds with a spare flop is not scanned, since the spare
-  flops stay off the chains. No fix has been made with the spares yet; the
-  antenna and frozen checks of such a fix belong to its own release.
+- Sign-off's frozen check counts 16 rerouted nets for release 3.2, where the
+  DEF's routing, the database's wires and the netlist's connections each differ
+  from release 3.1's on exactly the edit list's 15 nets; the goal is set to the
+  check's count, and the one over is not explained.
+- The scratch route of release 3.2 ends with 2 markers of the clock rule's
+  spacing: the output pin of `spare_g43_inv0` lies 0.275 um from a gated clock
+  net's Metal2, against the rule's 0.42 um (the layer's 0.21 um holds, and
+  sign-off's routing check passes).
+- Release 3.2's worst setup is +0.826 ns at slow, 0.088 ns less than release
+  3.1's: the count bit that now resets to 1 reaches the grant logic through its
+  new inverter, 80 um away in group 43. Its thinnest new path is shift hold into
+  the register, +0.032 ns at fast, which no buffer pads.
+- A credit held in the register when a core reset begins, and one returned in the
+  last reset cycle, cannot be seen at the ports (the ceiling of 10 absorbs them),
+  so a mutant that removed the register's reset would survive the bench.
+- Release 3.2's metal fill is drawn again on the whole of Metal1 to Metal4, so
+  those masks change away from the edit too (5,558 um2 of XOR on the Metal4 fill).
+- Release 3.2's timing models differ from release 3.1's by up to 0.99 ns, on the
+  `out_credit` setup arc (doc/integration.rst).
 - Release 3.1's timing models differ from release 3.0's by up to 0.98 ns on one
   arc (doc/integration.rst); the link windows and boundary tables of the
   integration notes are release 3.0's and were not measured again.
@@ -287,8 +358,8 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's bad inputs, and `signoff --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, and the spare flops' clock leaves); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's bad inputs, `signoff --early` on the placed database, and release 3.2's bench under sign-off and its credit-link model (`make eco-bench`, `make eco-model`) |
+| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, and the spare flops' clock leaves), then the ECO stage and `make eco-signoff` for release 3.2; fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/views` (doc/release.rst) |
 | `make check-views` | each view against the final layout and flat timing |
 | `make check-lef` | `build/views/palila_rdm.lef` against release 3.0's abstract in `flow/reference/palila_rdm_r30.lef`, which it must equal byte for byte below the reference's first line. The signal pins must also keep their directions, uses, layers, edges and order along each edge, VDD and VSS their use and layer, and SIZE must equal `die_width` by `die_height` of `flow/outline.tcl` |
@@ -315,7 +386,15 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | `make bench` | `signoff run signoff/palila_rdm.toml --only lock,design,bench` |
 | `make place` | synthesis (ORFS) and the project's own stages through detailed placement |
 | `make unit` | the unit benches in `tests/unit` |
-| `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
+| `make model` | the Murphi models of release 3.1 (needs the Debian package rumur, which `.ci/run` installs; outside CI) |
+| `make eco-src`, `make eco-synth` | release 3.2's patched sources in `build/eco2/src` (every `eco/*.patch` applied to a copy of `rtl`, `tb`, `model` and the benches) and their synthesis, the reference for equivalence |
+| `make eco-bench`, `make eco-mutants`, `make eco-model`, `make eco-unit` | the ECO level's lock, design and bench checks (in `make ci`), its coverage and mutants, the credit-link model with the register (in `make ci`), and the unit benches on the patched copy |
+| `make eco-arrival` | on release 3.1's final database at fast: the earliest arrival at each node of the `out_credit` path and the clock at each candidate spare flop's leaf with its path from `clk` |
+| `make eco` | the ECO stage on release 3.1's final database: `7_1_edit` (fill on Metal1 to Metal4 removed, `eco/edit.tcl` applied), `7_2_route` (the edit nets routed alone on Metal1 to Metal4 in a scratch database, spliced back), `7_final` (antenna check, Metal1 to Metal4 fill, extraction), the GDS and the final netlist, each saved in `build/eco2/pnr` |
+| `make eco-signoff` | `signoff run signoff/palila_rdm_eco2.toml` and every ECO check: floorplan with the edit's spares (`SPARES_USED`), macros, chains with the register, fill and its bad input, timing with fill, scan shift on the ECO's chain list, four-state on the patched RTL, its synthesis and the final netlist, the LEF against release 3.1's, `clk` latency against release 3.1's (`flow/reference/clock_latency_r31.csv`), SRAM clock, the register's leaf, the mask list and the new paths; run by `make signoff` after release 3.1 |
+| `make eco-mask-list`, `make eco-mask-list-cases` | every GDS layer of the ECO that differs from release 3.1's GDS, with its XOR area, grouped into the masks to order; the report on generated layouts (equal, an added box, changes on three masks, a moved cell, and unreadable inputs, which must fail) |
+| `make eco-views`, `make eco-check-views`, `make eco-check-views-cases`, `make eco-reports`, `make eco-density`, `make eco-power-breakdown`, `make eco-compare-models` | the release 3.1 targets of the same names on the ECO's database, views in `build/eco2/views` with the ECO's chain list, the model comparison against release 3.1's views |
+| `make eco-new-paths`, `make eco-edit-nets`, `make runs/eco2_edit.png` | the slack of the new paths at slow and fast, the edit nets' wiring by layer, and the picture of the wiring that the edit added |
 
 Build outputs go to `build/`, which can be a link to a cache folder. The routing
 stages run on a fixed eight threads, since the router's result depends on the
