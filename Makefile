@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	OBJECTS_DIR=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" MACRO_DIR=$(MACRO_DIR)
 
-.PHONY: floorplan-trial ir-estimate cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
+.PHONY: src floorplan-trial ir-estimate cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
 	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density check-density-cases scan-shift four-state four-state-synth views check-views check-lef check-lef-cases check-clock-latency check-sram-clock check-views-cases check-sim-cases reports signoff \
 	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases check-base-layers check-base-layers-cases check-spare-leaves check-spare-leaves-cases floorplan-reference compare-models compare-models-cases FORCE
 
@@ -206,14 +206,27 @@ deserializer-proof:
 deserializer-proof-cases:
 	tests/cases/deserializer_proof/run.sh build/tests/deserializer_proof
 
+# the testbench and reference model are release 3.1's, which stay as they are, with the patches that bring them
+# to the design's function; design.json and sign-off read the patched copies
+SRC_DIR := build/src
+BENCH_SOURCES := $(SRC_DIR)/tb/palila_rdm_tb.sv $(SRC_DIR)/model/palila_rdm_model.sv
+
+$(SRC_DIR)/%.sv: %.sv %.patch
+	mkdir -p $(@D)
+	cp $< $@.tmp
+	patch --fuzz=0 --no-backup-if-mismatch --quiet $@.tmp $*.patch
+	mv $@.tmp $@
+
+src: $(BENCH_SOURCES)
+
 # sign-off
-bench:
+bench: src
 	signoff run signoff/palila_rdm.toml --only lock,design,bench
 
-mutants:
+mutants: src
 	signoff run signoff/palila_rdm.toml --only coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
-early: $(PNR_DIR)/3_3_dpl.odb
+early: src $(PNR_DIR)/3_3_dpl.odb
 	signoff run signoff/palila_rdm.toml --early $(PNR_DIR)/3_3_dpl.odb
 
 # every unit bench runs, and a failure or a missing bench fails the target
@@ -233,7 +246,7 @@ unit:
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases early eco-bench eco-model
+ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases early model
 
 VIEW_DIR := $(CURDIR)/build/views
 VIEW_WORK := $(CURDIR)/build/views_work
@@ -408,7 +421,7 @@ compare-models-cases:
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-# the whole sign-off run on release 3.1's final layout and its own checks, then ECO 2's; each check runs, and any failure fails
+# the whole sign-off run on the final layout, then the project's own checks; each check runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing \
 	test-checks scan-shift four-state check-lef check-clock-latency check-sram-clock check-spare-leaves
@@ -505,13 +518,11 @@ check-density-cases:
 check-macros-final: $(PNR_DIR)/6_final.gds
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 
-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
+signoff: src $(PNR_DIR)/6_final.gds $(PNR_DIR)/reports/final_timing.txt
 	status=0; \
 	signoff run signoff/palila_rdm.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		make --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	make --no-print-directory eco-signoff || { echo "signoff: ECO 2 failed"; status=1; }; \
 	exit $$status
 
-include eco/eco2.mk

@@ -37,14 +37,14 @@
   ],
   "bench": {
     "top": "palila_rdm_tb",
-    "files": ["model/palila_rdm_model.sv", "tb/palila_rdm_tb.sv"],
+    "files": ["build/src/model/palila_rdm_model.sv", "build/src/tb/palila_rdm_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=lanes,spare_rate", "+test=framing", "+test=overflow", "+test=ring", "+test=resets,spare_reset", "+test=reset_random +seed=1", "+test=reset_random +seed=2", "+test=reset_random +seed=3", "+test=reset_random +seed=4", "+test=sweep_link", "+test=sweep_ring,map_change"]
+    "plusargs": ["+test=workload", "+test=lanes,spare_rate,frame_source_map", "+test=framing", "+test=overflow", "+test=ring,snapshot_withdrawn", "+test=resets,spare_reset,credits", "+test=reset_random +seed=1", "+test=reset_random +seed=2", "+test=reset_random +seed=3", "+test=reset_random +seed=4", "+test=sweep_link,frame_source_reset,frame_source_load", "+test=sweep_ring,map_change,update_in_reset,spare_update_in_reset,update_after_ring_reset"]
   },
   "spec": "doc/interface.rst",
-  "model": "model/palila_rdm_model.sv",
+  "model": "build/src/model/palila_rdm_model.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/palila_rdm_func.sdc", "constraints/palila_rdm_shift.sdc"]},

@@ -1,5 +1,5 @@
 const
-  CREDITS : 3;
+  CREDITS : 4;
   RETURN_DELAY : 1;
 
 type
@@ -11,6 +11,7 @@ var
   reset_seen : boolean;
   waiting : boolean;
   credit : credit_t;
+  held : boolean;
   out_valid : boolean;
   owed : array [age_t] of boolean;
 
@@ -30,6 +31,7 @@ procedure clear_link();
 begin
   waiting := false;
   credit := CREDITS;
+  held := false;
   out_valid := false;
   for k : age_t do
     owed[k] := false;
@@ -81,13 +83,15 @@ ruleset offer : boolean; give : boolean do
       endif;
     endif;
 
-    -- merger grant and credit count
+    -- merger grant and credit count, which takes the credit from the register
     grant := waiting & credit > 0;
     cover "credit returned in a grant cycle" grant & returned;
-    if credit - (grant ? 1 : 0) + (returned ? 1 : 0) > CREDITS then
+    cover "registered credit counted in a grant cycle" grant & held;
+    if credit - (grant ? 1 : 0) + (held ? 1 : 0) > CREDITS then
       error "credit returned to a full count";
     endif;
-    credit := credit - (grant ? 1 : 0) + (returned ? 1 : 0);
+    credit := credit - (grant ? 1 : 0) + (held ? 1 : 0);
+    held := returned;
     out_valid := grant;
 
     -- source keeps its word until it is granted
@@ -113,6 +117,7 @@ rule "core reset asserted"
 begin
   cover "reset with a word on out_valid" out_valid;
   cover "reset with credits owed" owed_count() > 0;
+  cover "reset with a credit in the register" held;
   in_reset := true;
   clear_link();
 end;
@@ -126,7 +131,7 @@ begin
 end;
 
 invariant "credits are conserved"
-  in_reset | credit + (out_valid ? 1 : 0) + owed_count() = CREDITS
+  in_reset | credit + (held ? 1 : 0) + (out_valid ? 1 : 0) + owed_count() = CREDITS
 
 invariant "one word per cycle while words wait"
   in_reset | !waiting | credit > 0
@@ -135,4 +140,4 @@ liveness "a waiting word is sent"
   !waiting
 
 cover "count at its floor while a word waits"
-  waiting & credit = CREDITS - RETURN_DELAY - 1
+  waiting & credit = CREDITS - RETURN_DELAY - 2

@@ -70,10 +70,11 @@ check() {
 
 # smallest colliding size, then the serializer contract
 check credit_link credit_link pass
-check credit_link_contract credit_link pass CREDITS=8 RETURN_DELAY=6
+check credit_link_contract credit_link pass CREDITS=10 RETURN_DELAY=7
 
-# a credit returned one cycle after the contract must break one word per cycle
-check credit_link_late credit_link "one word per cycle while words wait" CREDITS=8 RETURN_DELAY=7
+# a credit returned one cycle after the contract, or two credits fewer, must break one word per cycle
+check credit_link_late credit_link "one word per cycle while words wait" CREDITS=10 RETURN_DELAY=8
+check credit_link_short credit_link "one word per cycle while words wait" CREDITS=8 RETURN_DELAY=7
 
 check fifo_pipeline fifo_pipeline pass
 check fifo_pipeline_depth8 fifo_pipeline pass DEPTH=8 SEQ=15

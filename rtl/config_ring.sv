@@ -32,6 +32,8 @@ module config_ring (
     logic         snapshot_request;
     logic         snapshot_request_seen;
     logic         snapshot_ack;
+    logic         snapshot_ack_rst_n;
+    logic         snapshot_ack_seen_rst_n;
     logic         snapshot_ack_seen;
     logic         snapshot_take;
     logic         snapshot_wanted;
@@ -97,6 +99,8 @@ module config_ring (
         logic       ack_seen;
         logic       round_start;
         logic       copy_load;
+        logic       ring_run_seen;
+        logic       copy_current;
         logic       loaded;
         logic [3:0] hold;
         logic [3:0] copy;
@@ -133,17 +137,33 @@ module config_ring (
 
         assign copy_load = request_seen != ack;
 
+        // the port answers every round, in its reset too, so the copy follows the shadow
+        // while the port is held
+        always_ff @(posedge port_clk[n])
+            ack <= request_seen;
+
+        // a copy taken while the ring is in reset can be from before that reset, so only a
+        // load seen with the ring running makes the copy current
+        sync_cell u_ring_run_sync (
+            .clk   (port_clk[n]),
+            .rst_n (1'b1),
+            .d     (ring_retimed_n),
+            .q     (ring_run_seen)
+        );
+
         always_ff @(posedge port_clk[n]) begin
-            if (!link_rst_n[n])
-                ack <= 1'b0;
-            else
-                ack <= request_seen;
+            if (!ring_run_seen)
+                copy_current <= 1'b0;
+            else if (copy_load)
+                copy_current <= 1'b1;
         end
 
+        // the copy counts as loaded at the first edge out of the port reset when it is
+        // current, and otherwise from its next load
         always_ff @(posedge port_clk[n]) begin
             if (!link_rst_n[n])
                 loaded <= 1'b0;
-            else if (copy_load)
+            else if (copy_load || copy_current)
                 loaded <= 1'b1;
         end
 
@@ -185,11 +205,21 @@ module config_ring (
         snapshot <= counters;
 
     // snapshot, ring side
-    // the request stays up until the acknowledgement is back, so a core reset before
-    // then withdraws it and the core answers again after its reset
+    // the request stays up until the acknowledgement is back. A core reset withdraws
+    // the acknowledgement and clears its synchronizer too, so that a 1 already sampled
+    // is dropped; the request stays open and the core answers again after its reset
+    reset_sync u_snapshot_ack_reset (
+        .clk       (cfg_clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (snapshot_ack_rst_n)
+    );
+
+    assign snapshot_ack_seen_rst_n = cfg_rst_n && snapshot_ack_rst_n;
+
     sync_cell u_snapshot_ack_sync (
         .clk   (cfg_clk),
-        .rst_n (cfg_rst_n),
+        .rst_n (snapshot_ack_seen_rst_n),
         .d     (snapshot_ack),
         .q     (snapshot_ack_seen)
     );

@@ -28,14 +28,14 @@ proc first_names {insts} {
 
 # chains as planned: clock, flops, falling-edge flops at the head
 set planned {
-    0 {p0_clk 1431 7}
-    1 {p1_clk 1431 7}
-    2 {p2_clk 1431 7}
-    3 {p3_clk 1431 7}
+    0 {p0_clk 1435 7}
+    1 {p1_clk 1435 7}
+    2 {p2_clk 1435 7}
+    3 {p3_clk 1435 7}
     4 {clk 1022 0}
     5 {clk 1022 0}
-    6 {clk 1022 0}
-    7 {cfg_clk 454 0}
+    6 {clk 1023 0}
+    7 {cfg_clk 456 0}
 }
 set clock_ports {p0_clk p1_clk p2_clk p3_clk clk cfg_clk}
 
@@ -394,7 +394,7 @@ foreach inst [lsort -command compare_names $spare_flops] {
         lappend stitched $inst
         result 0 [$inst getName] "spare flop on chain [join [dict get $chain_of $inst] { and }]"
     } else {
-        puts [format "%-4s %-14s %s" off [$inst getName] "spare flop, kept off the chains so that they keep release 3.0's lengths"]
+        puts [format "%-4s %-14s %s" off [$inst getName] "spare flop, kept off the chains until an edit joins it to one"]
     }
 }
 result [expr {![llength $stitched]}] spare_flops [expr {[llength $stitched] ?

@@ -10,7 +10,7 @@ mkdir -p "$work"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --top-module config_ring_tb -Mdir "$work/obj" -o simulation \
     "$root/tests/unit/config_ring_tb.sv" "$source_file" \
-    "$root/rtl/sync_cell.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/sync_cell.sv" "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$work/build.log" 2>&1 || {
     echo "FAIL build, see $work/build.log"
     exit 1

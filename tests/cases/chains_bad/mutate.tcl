@@ -185,11 +185,11 @@ switch $case {
         puts "[$spare getName] stitched into chain 4 behind [$target getName]"
     }
     list_order {
-        set header [lsearch -exact $lines "chain 4 clk 1022"]
+        set header [lsearch -glob $lines "chain 4 clk *"]
         set first [expr {$header + 101}]
         set lines [lreplace $lines $first [expr {$first + 1}] [lindex $lines [expr {$first + 1}]] [lindex $lines $first]]
-        set header [lsearch -exact $lines "chain 7 cfg_clk 454"]
-        set lines [lreplace $lines $header $header "chain 7 clk 454"]
+        set header [lsearch -glob $lines "chain 7 cfg_clk *"]
+        set lines [lreplace $lines $header $header [string map {cfg_clk clk} [lindex $lines $header]]]
         puts "chain 4 list with flops 101 and 102 swapped, chain 7 listed on clk"
     }
     list_missing {

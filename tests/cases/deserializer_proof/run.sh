@@ -32,6 +32,15 @@ proof=tests/formal/deserializer/run.sh
 expect slot_2_position "^PROOF FAIL deserializer: sby FAIL .*data_equal at step" \
     $proof --deserializer $cases/link_deserializer.sv --work "$work/slot_2_position"
 
+# a word begun under one frame source completed under the other
+expect frame_source "^PROOF FAIL deserializer: sby FAIL .*write_equal" \
+    $proof --deserializer $cases/link_deserializer_one_source.sv --work "$work/frame_source"
+
+# the same in the reference too, which only the one-source assertion sees
+expect one_source "^PROOF FAIL deserializer: sby FAIL .*one_source" \
+    $proof --deserializer $cases/link_deserializer_one_source.sv \
+    --reference $cases/link_deserializer_r12_one_source.sv --work "$work/one_source"
+
 # an induction too short to decide
 expect undecided "^PROOF FAIL deserializer: sby UNKNOWN" \
     $proof --depth 2 --work "$work/undecided"

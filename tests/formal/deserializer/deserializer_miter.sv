@@ -18,6 +18,7 @@ module deserializer_miter (
     logic [40:0] slot_entry;
     logic        slot_write;
     logic        started = 1'b0;
+    logic [3:0]  source_history;
 
     // release 1.2
     link_deserializer_r12 u_reference (
@@ -74,6 +75,16 @@ module deserializer_miter (
     // write side of the elastic buffer
     assign reference_write = reference_done || reference_error;
     assign slot_write = slot_done || slot_error;
+
+    // frame source of the last four pairs, newest at the bottom
+    always_ff @(posedge port_clk)
+        source_history <= {source_history[2:0], config_loaded && lane_map == 3'd5};
+
+    // a complete word was framed by one source in all four of its pairs
+    always_comb begin
+        if (started && slot_done)
+            one_source: assert (source_history == 4'b0000 || source_history == 4'b1111);
+    end
 
     always_comb begin
         if (started) begin

@@ -1,4 +1,5 @@
-// release 1.2's link_deserializer from commit 4d4f6ef, kept as the proof's reference
+// release 1.2's link_deserializer from commit 4d4f6ef, kept as the proof's reference, with the frame-source
+// change of release 3.3: a word begun under one source is dropped when the other is first read
 module link_deserializer_r12 (
     input  logic        port_clk,
     input  logic        link_rst_n,
@@ -13,15 +14,20 @@ module link_deserializer_r12 (
     output logic        word_error
 );
 
+    logic        spare_frames;
+    logic        spare_framed;
     logic        frame;
     logic [11:0] pair_lanes;
     logic [47:0] history;
     logic [1:0]  position;
+    logic [1:0]  word_position;
     logic [1:0]  next_position;
 
     // frame is read in the even beat only, so beat_pair[6] is not used. Map 5 takes it
     // from the spare lane's even beat, and only once loaded, because the copy has no reset
-    assign frame = config_loaded && lane_map == 3'd5 ? beat_pair[12] : beat_pair[13];
+    assign spare_frames = config_loaded && lane_map == 3'd5;
+    assign frame = spare_frames ? beat_pair[12] : beat_pair[13];
+    assign word_position = spare_frames != spare_framed ? 2'd0 : position;
 
     // lane l of a pair at [2l +: 2], even beat below odd beat
     for (genvar l = 0; l < 6; l++) begin : g_pair_lane
@@ -44,10 +50,10 @@ module link_deserializer_r12 (
     always_comb begin
         if (frame)
             next_position = 2'd1;
-        else if (position == 2'd0)
+        else if (word_position == 2'd0)
             next_position = 2'd0;
         else
-            next_position = position + 2'd1;
+            next_position = word_position + 2'd1;
     end
 
     // accept is sampled in the cycle after the last pair was captured, which is the
@@ -55,12 +61,14 @@ module link_deserializer_r12 (
     always_ff @(posedge port_clk) begin
         if (!link_rst_n) begin
             position <= 2'd0;
+            spare_framed <= 1'b0;
             word_done <= 1'b0;
             word_error <= 1'b0;
         end else begin
             position <= next_position;
-            word_done <= accept && !frame && position == 2'd3;
-            word_error <= accept && frame && position != 2'd0;
+            spare_framed <= spare_frames;
+            word_done <= accept && !frame && word_position == 2'd3;
+            word_error <= accept && frame && word_position != 2'd0;
         end
     end
 

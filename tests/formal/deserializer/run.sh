@@ -1,18 +1,20 @@
 #!/usr/bin/env bash
-# usage: tests/formal/deserializer/run.sh [--deserializer FILE] [--depth N] [--work DIR]
+# usage: tests/formal/deserializer/run.sh [--deserializer FILE] [--reference FILE] [--depth N] [--work DIR]
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 proof=$root/tests/formal/deserializer
 
 deserializer=$root/rtl/link_deserializer.sv
+reference=$proof/link_deserializer_r12.sv
 depth=
 work=$root/build/formal/deserializer
 while [ $# -gt 0 ]; do
     case $1 in
         --deserializer) deserializer=$(realpath -m "$2"); shift 2 ;;
+        --reference) reference=$(realpath -m "$2"); shift 2 ;;
         --depth) depth=$2; shift 2 ;;
         --work) work=$(realpath -m "$2"); shift 2 ;;
-        *) echo "usage: $0 [--deserializer FILE] [--depth N] [--work DIR]" >&2; exit 2 ;;
+        *) echo "usage: $0 [--deserializer FILE] [--reference FILE] [--depth N] [--work DIR]" >&2; exit 2 ;;
     esac
 done
 
@@ -29,8 +31,8 @@ done
 inputs=(
     "$proof/deserializer.sby"
     "$proof/deserializer_miter.sv"
-    "$proof/link_deserializer_r12.sv"
     "$root/rtl/lane_remap.sv"
+    "$reference"
     "$deserializer"
 )
 for input in "${inputs[@]}"; do
@@ -39,7 +41,8 @@ done
 
 rm -rf "$work"
 mkdir -p "$work/src"
-cp "${inputs[@]:0:4}" "$work/src/"
+cp "${inputs[@]:0:3}" "$work/src/"
+cp "$reference" "$work/src/link_deserializer_r12.sv"
 cp "$deserializer" "$work/src/link_deserializer.sv"
 if [ -n "$depth" ]; then
     sed -i "s/^depth .*/depth $depth/" "$work/src/deserializer.sby"
@@ -67,4 +70,4 @@ if [ $status -ne 0 ] || ! grep -q "summary: successful proof by k-induction" "$l
         }')
     fail "sby ${result:-did not finish} (exit $status) at depth $depth${failed:+, $failed}, $seconds s, see $work/sby.log"
 fi
-echo "PROOF PASS deserializer: write enable, bit 40 and the data of every entry without bit 40 equal to release 1.2's, k-induction at depth $depth with smtbmc z3, $seconds s"
+echo "PROOF PASS deserializer: write enable, bit 40 and the data of every entry without bit 40 equal to release 1.2's, every complete word framed by one source, k-induction at depth $depth with smtbmc z3, $seconds s"
