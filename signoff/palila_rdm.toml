@@ -52,8 +52,8 @@ reason = "ring reset, asserted asynchronously and released through reset_sync in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index", "g_port[*].u_port.u_elastic_buffer.read_code"]
-reason = "elastic buffer pointers in Gray code, one bit changing per step; synthesis merges the top bit of the write side's Gray code with the equal top bit of its index, and on the gated read side keeps them apart"
+from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index[5]", "g_port[*].u_port.u_elastic_buffer.read_code"]
+reason = "elastic buffer pointers in Gray code, one bit changing per step; bit 5 of the write index equals bit 5 of the write code at every depth from 16 to 32, and synthesis merges the two flops, so the synchronizer of that code bit is fed from the index's flop"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,6 +64,18 @@ reason = "reset handshake between the sides of the elastic buffer, each a level 
 scheme = "synchroniser"
 from = ["u_config_ring.g_transfer[*].request", "u_config_ring.g_transfer[*].ack", "u_config_ring.snapshot_request", "u_config_ring.snapshot_ack"]
 reason = "request and acknowledge of the configuration transfer, a toggle loop, and of the counter snapshot, a four-phase handshake; each stays at its level until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.u_ring_retime.q"]
+reason = "the ring reset seen by each port's transfer loop, a level held for the whole ring reset of at least 400 ns"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2"]
+to = ["u_config_ring.u_snapshot_ack_reset.stage1", "u_config_ring.u_snapshot_ack_reset.stage2"]
+reason = "the core reset clears the ring side's acknowledgement synchronizer, asserted asynchronously and released through reset_sync in the ring clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,9 +93,9 @@ reason = "the hold register is stable from the request until its acknowledgement
 scheme = "other"
 from = ["u_config_ring.snapshot"]
 to = ["u_config_ring.ring"]
-reason = "the snapshot changes only on a synchronized request, and a capture loads it with the status bit that says whether the acknowledgement had returned"
+reason = "the snapshot changes only on a synchronized request, and a capture loads it with the status bit, which is 1 only once the acknowledgement of that snapshot has returned; a core reset clears an acknowledgement on its way back, and the request stays open"
 
 [[extra_bench]]
 top = "palila_rdm_tb"
-files = ["model/palila_rdm_model.sv", "tb/palila_rdm_tb.sv"]
+files = ["build/src/model/palila_rdm_model.sv", "build/src/tb/palila_rdm_tb.sv"]
 plusargs = ["+test=saturate"]

@@ -85,8 +85,8 @@ reason = "ring reset, asserted asynchronously and released through reset_sync in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index", "g_port[*].u_port.u_elastic_buffer.read_code"]
-reason = "elastic buffer pointers in Gray code, one bit changing per step; synthesis merges the top bit of the write side's Gray code with the equal top bit of its index, and on the gated read side keeps them apart"
+from = ["g_port[*].u_port.u_elastic_buffer.write_code", "g_port[*].u_port.u_elastic_buffer.write_index[5]", "g_port[*].u_port.u_elastic_buffer.read_code"]
+reason = "elastic buffer pointers in Gray code, one bit changing per step; bit 5 of the write index equals bit 5 of the write code at every depth from 16 to 32, and synthesis merges the two flops, so the synchronizer of that code bit is fed from the index's flop"
 
 [[crossing]]
 scheme = "synchroniser"
