@@ -41,7 +41,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=lanes,spare_rate,frame_source_map", "+test=framing", "+test=overflow", "+test=ring,snapshot_withdrawn", "+test=resets,spare_reset,credits", "+test=reset_random +seed=1", "+test=reset_random +seed=2", "+test=reset_random +seed=3", "+test=reset_random +seed=4", "+test=sweep_link,frame_source_reset,frame_source_load", "+test=sweep_ring,map_change,update_in_reset,spare_update_in_reset,update_after_ring_reset"]
+    "plusargs": ["+test=workload", "+test=lanes,spare_rate,frame_source_map", "+test=framing", "+test=overflow", "+test=ring,snapshot_withdrawn,stale_spare_map", "+test=resets,spare_reset,credits", "+test=reset_random +seed=1", "+test=reset_random +seed=2", "+test=reset_random +seed=3", "+test=reset_random +seed=4", "+test=sweep_link,frame_source_reset,frame_source_load", "+test=sweep_ring,map_change,update_in_reset,spare_update_in_reset,update_after_ring_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "build/src/model/palila_rdm_model.sv",

@@ -70,28 +70,44 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -end_incremental
 }
 
-# the repair can stall on an SRAM data or address pin, whose hold time at slow (0.77 ns) exceeds its register's
-# clock-to-output; a delay cell in front of each such pin mends it, and setup there has nanoseconds to spare
+# the repair can stall where the launch clock is far ahead of the capture clock: on an SRAM data or address pin,
+# whose hold time at slow (0.77 ns) exceeds its register's clock-to-output, and on a scan input fed from a flop
+# behind a clock gate, up to 0.66 ns earlier at slow. A delay cell in front of each such pin mends it where setup
+# has a nanosecond to spare.
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
-    set pins {}
+    # endpoints are collected first, since a new path search frees the paths of the one before
+    set endpoints {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && $pin ni $pins} {
-                lappend pins $pin
+            set name [get_full_name [get_property $path endpoint]]
+            if {$name ni $endpoints} {
+                lappend endpoints $name
             }
+        }
+    }
+    set pins {}
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && [get_property [find_timing_paths -path_delay max -to $pin] slack] >= 1.0} {
+            lappend pins $pin
         }
     }
     if {![llength $pins]} break
     global_route -start_incremental
+    set sram_pins 0
     foreach pin $pins {
+        set name hold_delay
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+            set name sram_hold_delay
+            incr sram_pins
+        }
         insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-            -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name sram_hold_delay
+            -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name $name
     }
     detailed_placement
     global_route -end_incremental
-    puts "grt: [llength $pins] delay cells in front of SRAM pins short of hold, round $round"
+    puts "grt: [llength $pins] delay cells in front of pins short of hold, $sram_pins of them SRAM pins, round $round"
 }
 
 # antennas: diodes with a margin on the ratio, since detailed routes run longer than their guides
