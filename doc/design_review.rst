@@ -35,9 +35,9 @@ and are decided at the run named.
        disabled. Two updates one ring cycle apart changed the shadow while a port
        loaded it (010 to 100 loaded as 000 or 110).
      - high
-     - A request and acknowledge loop runs continuously and copies a hold
-       register that stays stable for the whole round, so every copy follows the
-       shadow within one round after any update or reset.
+     - A request and acknowledge loop runs continuously, through port resets
+       too, and copies a hold register that stays stable for the whole round, so
+       every copy follows the shadow within one round after any update or reset.
      - ``ring`` (updates one ``cfg_clk`` cycle apart, ring reset after an even
        number of updates), ``ring`` and ``resets`` (core and port resets alone with a
        non-default configuration), each checked after the settle time
@@ -156,9 +156,16 @@ and are decided at the run named.
        value of the map, or accepted on a port that the ring has disabled.
      - high
      - A port accepts no word until its configuration copy has been loaded after
-       its reset.
+       its reset. The copy follows the shadow while the port is held in reset,
+       and counts as loaded at the first edge after the reset when a load has
+       been seen with the ring running (``ring_run_seen``, the ring reset
+       synchronized into the port clock), otherwise from the next load.
      - ``resets`` (port reset alone with a non-default lane map and with the port
-       disabled, words sent from the first ``pN_clk`` cycle after the reset)
+       disabled, words sent from the first ``pN_clk`` cycle after the reset),
+       ``update_in_reset``, ``spare_update_in_reset`` and
+       ``update_after_ring_reset`` (lane map written while the port is held in
+       reset), ``stale_spare_map`` (ring and port resets together, the port
+       released first)
    * - DR-15
      - An asynchronous port reset just before an elastic-buffer write edge can
        clear part of an entry while the write pointer still advances, and the
@@ -173,10 +180,14 @@ and are decided at the run named.
        still marks it valid.
      - medium
      - The snapshot registers have no reset and change only on a new request.
-       The core reset withdraws the acknowledgement and lasts long enough for the
-       ring domain to see it.
+       The core reset withdraws the acknowledgement and clears the ring side's
+       acknowledgement synchronizer, asserted at once and released through a
+       reset synchronizer in ``cfg_clk``, so an acknowledgement already sampled
+       by the ring is dropped and the request stays open. After its reset the
+       core answers it with a snapshot of the cleared counters.
      - ``ring`` (a capture across a core reset loads status 0, and repeated
-       captures without an update load the same snapshot)
+       captures without an update load the same snapshot), ``snapshot_withdrawn``
+       (core reset after the first ``cfg_clk`` edge of a request)
    * - DR-17
      - No ring operation was defined to request a snapshot, so neither the RTL
        nor the testbench can tell when a capture holds current counters.
@@ -234,11 +245,13 @@ edit list and its layout steps.
      - The spare lane frames only while the copy is loaded and holds 5; before the
        first load the frame pin is read. The copy counts as loaded from the edge
        after the fourth, so the pair at the fourth edge is framed from the pin,
-       which the specification now states (interface, Resets).
+       and a word begun there is dropped at the fifth edge, where the frame
+       source changes (EB-3).
      - ``spare_reset`` (port resets with map 5 and random spare data in the load
        window, first words at edges 4, 5 and 6 with the pin at 0 and at 1, ring
-       and port resets together with map 5 left in the copies); sign-off
-       ``equiv`` of the ECO's netlist
+       and port resets together with map 5 left in the copies), ``frame_source_reset`` and ``frame_source_load``
+       (frame pin stuck at 1 and an idle spare lane through port resets and core
+       and port resets together)
    * - ECO-2
      - The idle value of the output word. Inverting bit 35 as the XNOR of the word
        would make it 1 in every cycle without a grant, and the bus's idle value of
@@ -324,13 +337,17 @@ word against the reference model.
        source between pairs, so a strobe can appear or vanish inside a word and
        leave slots loaded under two framings.
      - medium
-     - The slots load on the same frame and ``position`` as ``word_done`` and
-       ``word_error``, so a word is written only from four slots loaded under one
-       framing, and the framing result is that of release 1.2. The remap still
-       takes the map of the last pair's capture.
+     - The deserializer keeps the frame source of the cycle before. In the first
+       pair read from a new source the word in progress is dropped uncounted and
+       the pair is taken as if no word were in progress. The slots load on the
+       same frame and pair count as ``word_done`` and ``word_error``, so a word is
+       written only from four pairs framed by one source. The remap still takes
+       the map of the last pair's capture.
      - ``map_change`` (updates to and from map 5 at every 10 ns of a word, with
        the frame on the pin, on the spare lane or on both), ``spare_rate``,
-       ``spare_reset``
+       ``spare_reset``, ``frame_source_map`` (map 7 to 5 with the frame pin stuck at 1
+       and an idle spare lane); ``make deserializer-proof`` (every complete word
+       framed by one source)
    * - EB-4
      - A port reset in mid-word. The slots have no reset, so after a reset between
        pairs they hold pairs of the abandoned word, and after power-up they are
@@ -432,10 +449,11 @@ RTL.
        after it with stale pairs.
      - low
      - None needed, checked in the RTL: the slot enables read ``frame`` and
-       ``position`` only. The port enable and the core reset do not reach them,
+       the pair count only. The port enable and the core reset do not reach them,
        and ``position`` is cleared by the port reset alone. The loaded flag
-       enters only through ``frame``, where it selects the spare lane under map
-       5, as it does for ``word_done`` and ``word_error``. A core reset holds the
+       enters only through the frame source, which selects the spare lane under
+       map 5 and drops a word in progress when it changes, as it does for
+       ``word_done`` and ``word_error``. A core reset holds the
        elastic buffer's write side, after the deserializer. The plan states this.
      - ``make deserializer-proof`` (``accept`` and the loaded flag free in every
        cycle). The bench case of a core reset released at each pair position was

@@ -13,7 +13,7 @@ Ports
 -----
 
 All times are in ns. Inputs are timed against the clock given; every clock is
-asynchronous to every other.
+asynchronous to every other. Every clock is within 0.5% of its stated frequency.
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +211,14 @@ to it unchanged. The frame source follows the port-domain copy of the lane map i
 the cycle that reads the beat pair, and the spare lane frames only while the
 port's configuration copy is loaded (see `Resets`_) and holds 5. Before the first
 load after a port reset the frame pin is read, whatever the copy holds, because the
-copy has no reset. A change of the map to or from 5 while a word is in progress
-either ends that word, counting one framing error, or discards it uncounted as an
-idle slot would. The transmitter must move the frame strobe to the spare lane
-before the map is set to 5, and back before it is set to another value.
+copy has no reset. The frame source therefore changes when the copy's map changes
+to or from 5, and at the first edge at which the copy counts as loaded after a port
+reset under map 5. A word in progress when the source changes is discarded
+uncounted, and the first beat pair read from the new source is taken as if no word
+were in progress, so it starts a word if it carries the strobe. No word is made of
+pairs framed by two sources. The transmitter must send the frame strobe on both
+``pN_frame`` and the spare lane from before a ``cfg_update`` that sets the map to or
+from 5 until 1 us after it.
 
 A word that is complete is accepted when the port is enabled and its configuration
 has been loaded (see `Resets`_). The port enable and lane map that apply to a word
@@ -262,17 +266,17 @@ counted as dropped.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each port's elastic buffer holds 32 entries (``EB_DEPTH``). Every word that the
+Each port's elastic buffer holds ``EB_DEPTH`` entries, 32 as built. Every word that the
 port accepts takes one entry, and so does every framing error that it counts. The
 buffer cannot fill while ``clk`` runs, because the core takes an entry from it at
 least every second cycle. If ``clk`` stops while a port receives words, the port
-keeps the first 32 entries and delivers their words, in order, once ``clk`` runs
-again.
+keeps the first ``EB_DEPTH`` entries and delivers their words, in order, once
+``clk`` runs again.
 
-A word or framing error counts against these 32 entries when the beat pair that
+A word or framing error counts against these entries when the beat pair that
 completes or ends its word is captured between 100 ns before the last rising edge
 of ``clk`` and 100 ns after the first rising edge once ``clk`` runs again. A port
-must not be sent more than 32 of them in that time. A word completed later is
+must not be sent more than ``EB_DEPTH`` of them in that time. A word completed later is
 accepted as usual.
 
 Hit bus
@@ -282,7 +286,8 @@ A hit word is transferred in every ``clk`` cycle in which ``hit_valid`` and
 ``hit_ready`` are both 1. ``hit_ready`` is a register output. It depends only on
 the state at the start of the cycle, never on ``hit_valid`` in the same cycle.
 ``hit_data`` need only be stable in a transfer cycle. ``hit_valid`` may fall without
-a transfer. The hit bus buffer holds two words, and accepts one word per cycle as
+a transfer. Once it has risen after a reset, ``hit_ready`` is 1 in every cycle that
+begins with fewer than two words in the buffer. The hit bus buffer holds two words, and accepts one word per cycle as
 long as the merger takes one word per cycle from it. The hit bus offers up to
 50 M words/s.
 
@@ -334,8 +339,8 @@ core is reset are void, since the serializer is reset by ``rst_n`` too.
 Release 3.1 and earlier have no credit register and 8 credits: C is 8 during core
 reset and in the first cycle after it, C(t + 1) = min(8, C(t) - g(t) + c(t)), a
 credit returned in cycle t can be spent in cycle t + 1, and the contract is a
-return no later than cycle u + 6. Release 3.2 therefore needs a serializer with a
-ten-word input buffer, which release 3.1's eight-word serializer does not have.
+return no later than cycle u + 6. Release 3.2 and later therefore need a serializer
+with a ten-word input buffer, which release 3.1's eight-word serializer does not have.
 
 Merging
 ~~~~~~~
@@ -345,7 +350,7 @@ C > 0. It serves the sources in round-robin order 0, 1, 2, 3, 4, starting after 
 source granted last and skipping sources that have nothing ready. The order of
 words from different sources is therefore free within that rule, and the order
 within one source is kept. While every source has words waiting, each source gets
-one cycle in five.
+one cycle in five. After a core reset the round robin starts at source 0.
 
 Latency
 ~~~~~~~
@@ -361,7 +366,8 @@ merger is free and C > 0.
 
 A merge bubble is a cycle t + 1 in which ``out_valid`` is 0 although C(t) > 0 and
 some word that has not yet been delivered arrived more than L before cycle t.
-There is none in correct operation.
+There is none in correct operation. After a ``clk`` stop, L and the bubble rule
+apply to words that arrive 1 us or more after ``clk`` runs again.
 
 Configuration ring
 ------------------
@@ -380,8 +386,8 @@ rising edge of ``cfg_clk``. ``cfg_out`` is ring[0]. At each rising edge:
   the ring as they were before this edge, and a counter snapshot is requested.
 
 Capture and update may be given together. The update then takes the ring's
-contents before the capture, and the capture loads the status bit as it was before
-the update.
+contents before the capture, and the capture loads the status bit and the shadow
+registers as they were before the update.
 
 Ring map
 ~~~~~~~~
@@ -435,12 +441,14 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The shadow registers are copied into each port domain by a request and acknowledge
-loop that runs continuously while ``cfg_clk`` and ``pN_clk`` run. Each copy
-equals the shadow at most 1 us after a ``cfg_update``, after a ring reset ends, or
-after the port's reset ends, whatever the order and spacing of updates and resets.
-Within that 1 us the moment at which a copy changes is not specified, so a word
-may be taken with the value before or after the change. A port-domain copy never
-takes a value that the shadow did not hold.
+loop that runs continuously while ``cfg_clk`` and ``pN_clk`` run, also while the
+port is held in reset. Each copy equals the shadow at most 1 us after a
+``cfg_update``, after a ring reset ends, or after the port's reset ends, whatever
+the order and spacing of updates and resets. Within that 1 us the moment at which a
+copy changes is not specified, so a word may be taken with the value before or
+after the change. A port-domain copy never takes a value that the shadow did not
+hold. ``cfg_clk`` may stop at any time, and ``pN_clk`` between words. Each copy
+then equals the shadow at most 1 us after ``cfg_clk`` and its ``pN_clk`` run again.
 
 When the ring reset and a port's reset are both low for at least 400 ns at the
 same time, the first copy that the port loads after its reset is the shadow as it
@@ -451,10 +459,14 @@ Counter snapshot
 ~~~~~~~~~~~~~~~~
 
 Each ``cfg_update`` requests a snapshot, and the status bit is 0 from that edge on.
-The core copies all 96 counters into the snapshot registers in one ``clk`` cycle,
-and acknowledges. The status bit becomes 1 when the acknowledgement reaches the ring
-domain, at most 8 ``cfg_clk`` cycles after the update. A capture loads the
-snapshot registers and the status bit together, so:
+A request is open from its ``cfg_update``, or from the end of a ring reset, until
+the status bit is 1. The core copies all 24 counters into the snapshot registers in
+one ``clk`` cycle, and acknowledges. The status bit becomes 1 when the
+acknowledgement reaches the ring domain, at most 8 ``cfg_clk`` cycles after the
+request (an update or the end of a ring reset), counted from the end of any core
+reset or ``clk`` stop in between. Every parity, framing and overflow event is
+counted within 1 us of running ``clk`` after its word or framing error arrives. A
+capture loads the snapshot registers and the status bit together, so:
 
 * a capture 8 or more ``cfg_clk`` cycles after an update, with no core reset in
   between, loads counters from after the update and status 1;
@@ -510,22 +522,26 @@ While a domain is in reset, no interface behind it accepts a transfer:
   have been out of reset for at least 1 us, and the ring is not reset in the next
   1 us, the copy is loaded at once. Every word whose first beat pair is captured
   at the fourth rising edge of ``pN_clk`` after ``pN_rst_n`` rises, or later, is
-  then accepted. Under lane map 5 the pair captured at that fourth edge is still
-  framed from ``pN_frame``, because the copy counts as loaded from the next edge
-  on. A word that starts there is accepted if ``pN_frame`` is 1 in that pair, and
-  is otherwise discarded uncounted. When ``pN_frame`` is 1 there and the next word
-  starts at the fifth edge, that word ends the one begun at the fourth, which is
-  discarded. Whether it counts as a framing error is not specified, since the
-  elastic buffer takes no entry for a few cycles after a port reset. Under map 5
-  every word whose first beat pair is captured at the fifth edge or later is
-  accepted;
+  then accepted. A framing error whose ending pair is captured at the fifth or
+  sixth rising edge after ``pN_rst_n`` rises may go uncounted. Under lane map 5 the
+  pair captured at the fourth edge is still framed from ``pN_frame``, because the
+  copy counts as loaded from the next edge on. A word that starts there is
+  discarded uncounted at the fifth edge, where the frame source changes (see
+  `Framing`_), and every word whose first beat pair is captured at the fifth edge
+  or later is accepted;
 * while the ring is in reset, ``cfg_shift``, ``cfg_capture`` and ``cfg_update``
-  are ignored and ``cfg_out`` is 0.
+  are ignored and ``cfg_out`` is 0. In functional operation ``cfg_shift`` and
+  ``cfg_capture`` are ignored at the first two rising edges of ``cfg_clk`` after
+  ``cfg_rst_n`` rises, may be ignored at the third, and act from the fourth. The
+  shadow registers ignore ``cfg_update`` at the first four of those edges, may
+  ignore it at the fifth, and take it from the sixth.
 
 A port reset discards the word being assembled and the words in its elastic
 buffer, uncounted. A word of port N that arrived more than 400 ns before
-``pN_rst_n`` fell is delivered, and a word that arrived after it fell is not. A
-word in between is either delivered intact, in order, or lost. A port reset never
+``pN_rst_n`` fell is delivered, unless ``clk`` was stopped within the 1 us before
+the fall, when the words still waiting in the elastic buffer are discarded too. A
+word that arrived after the fall is not delivered. A word in between is either
+delivered intact, in order, or lost. A port reset never
 corrupts, duplicates or reorders a word that is delivered.
 
 A core reset loses every word that has not been delivered. Words that arrive
@@ -559,7 +575,8 @@ pins together. ``scan_out`` is undefined in this mode.
 
 Because the resets are not synchronized in this mode, the ring and the shadow
 registers act on ``cfg_shift``, ``cfg_capture`` and ``cfg_update`` from the first
-rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises. For the same reason the
+rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``hit_ready`` rises at
+the first rising ``clk`` edge after ``rst_n`` rises. For the same reason the
 three ignored edges after ``pN_rst_n`` rises (section Resets) do not hold in this
 mode: a word whose first beat pair is captured at one of those edges may be
 accepted or ignored, so the link should stay idle around a port's reset release.

@@ -41,8 +41,8 @@ round robin skips empty sources, so the hit bus gets every cycle that the ports
 leave. While every source is backed up each source gets a fifth of the cycles,
 23.5 M words/s, so a port backlog drains at 11 M words/s above its arrival rate.
 
-Credits limit the merger to one word every r + 2 cycles per credit, where r is the
-serializer's return delay. With 8 credits one word per cycle needs r of at most 6,
+Credits limit the merger to one word every d + 3 cycles per credit, where d is the
+serializer's return delay. With 10 credits one word per cycle needs d of at most 7,
 which is the serializer's contract.
 
 Units
@@ -90,7 +90,7 @@ Units
    * - merger
      - ``merger``
      - ``clk``
-     - round robin over five sources, credit count, output register
+     - round robin over five sources, credit register and count, output register
    * - configuration ring
      - ``config_ring``
      - ``cfg_clk``
@@ -207,18 +207,22 @@ without lockup latches. Clock gates are sg13g2_slgcp_1 with their test enable on
      - Falling-edge flops at the head
    * - 0 to 3
      - ``p0_clk`` to ``p3_clk``
-     - 1,431 each
+     - 1,435 each
      - 7 each (frame and six lanes)
-   * - 4 to 6
+   * - 4 and 5
      - ``clk``
      - 1,022 each
      - 
+   * - 6
+     - ``clk``
+     - 1,023
+     - 
    * - 7
      - ``cfg_clk``
-     - 454
+     - 456
      - 
 
-The lengths are those of the stitched placement at ``EB_DEPTH`` 32 (9,244 scan
+The lengths are those of the stitched placement at ``EB_DEPTH`` 32 (9,263 scan
 flops). The stitch stage writes each chain's ordered flop list, and the scan shift
 simulation checks every chain against it.
 
@@ -258,7 +262,7 @@ slowest handshake that a reset must clear:
    * - elastic buffer: reset synchronizer in the other domain, acknowledgement back
      - 3 clk + 3 pN_clk cycles, 86 ns
    * - snapshot acknowledgement seen low by the ring after a core reset
-     - 3 cfg_clk cycles, 150 ns
+     - none, the core reset clears the ring's synchronizer of it at once
    * - configuration loop: request and acknowledgement round
      - about 5 cfg_clk cycles, 250 ns
 
@@ -1424,3 +1428,50 @@ Only Metal1 to Metal4 and Via1 to Via3 can change, with their fill. Sign-off's
 ``[frozen]`` table holds the base layers and Metal5, Via4, TopVia1 and TopMetal1
 to release 3.1's, and ``make eco-mask-list`` lists every GDS layer that differs
 from release 3.1's GDS with its changed area, as the mask list for the order.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's function with three repairs, in a new layout built by
+the flow of release 3.1 from the same outline, pins, floorplan, power grid and
+spare groups. ECO 2's change (10 credits and the credit register) is now in the
+sources, and ``eco/`` keeps ECO 2's patches and scripts, which run at commit
+b7ea1c7 and are not part of the build. The testbench and the reference model stay
+release 3.1's files, and ``make src`` applies ``tb/palila_rdm_tb.patch`` and
+``model/palila_rdm_model.patch`` to copies in ``build/src``, which ``design.json``
+and sign-off read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Module
+     - Logic
+   * - a word in progress is dropped, uncounted, in the first pair read from a new
+       frame source (interface, Framing)
+     - ``link_deserializer``
+     - ``spare_framed``, the frame source of the cycle before, and a pair count
+       taken as 0 in the cycle in which the source differs from it
+   * - a core reset drops an acknowledgement that the ring has already sampled,
+       and the request stays open (interface, Counter snapshot)
+     - ``config_ring``
+     - ``u_snapshot_ack_reset``, a ``reset_sync`` in ``cfg_clk`` fed by the core
+       reset, clears ``u_snapshot_ack_sync`` together with the ring reset
+   * - the transfer loop runs through a port reset, so an update written while the
+       port is held reaches the copy before the release (interface, Configuration
+       transfer)
+     - ``config_ring``
+     - ``ack`` has no port reset. ``copy_current`` is set by a load while
+       ``ring_run_seen`` (the ring reset synchronized into ``pN_clk``) is 1 and
+       cleared while it is 0, and the loaded flag rises at the first edge out of
+       the port reset when it is set
+
+The repairs add 18 flops: four in each port domain (``spare_framed``, the two
+stages of ``u_ring_run_sync`` and ``copy_current``) and the two stages of
+``u_snapshot_ack_reset`` in ``cfg_clk``, besides ECO 2's credit register in
+``clk``. A metal edit on release 3.2 would have needed spare flops on leaves of
+five clocks and on five chains, with about 30 gates across the four port slices
+and the ring, so the release is a new layout instead. Its masks all change. The
+ring reset reaches the port domains only through ``u_ring_run_sync``, and the
+core reset reaches the ring domain only through ``u_snapshot_ack_reset``, as the
+rule on resets from another domain asks.

@@ -600,8 +600,79 @@ cycle, cannot be seen at the ports: the count's ceiling of 10 absorbs it, and th
 core stays in reset for two more edges. A mutant that removed r's reset would
 therefore survive the ``credits`` run.
 
+Release 3.3
+-----------
+
+Release 3.3's bench and reference model are release 3.1's files with
+``tb/palila_rdm_tb.patch`` and ``model/palila_rdm_model.patch``, which ``make src``
+applies to copies in ``build/src``; the patches carry release 3.2's credit rules
+and the repaired design's framing. The bench's receiver model drops the word in
+progress, uncounted, in the first pair read from a new frame source, splits a
+branch wherever either source may frame a pair, and allows at most one lost word
+at a copy change in which the pin and the spare lane carry the same strobe. A word
+begun at the fourth edge after a port reset under map 5 is expected to be lost.
+
+Eight directed tests cover the repairs, each on every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Input
+     - Checked
+   * - ``frame_source_reset``
+     - map 5, ``pN_frame`` stuck at 1, idle spare lane, port resets alone
+     - no word delivered, framing counters 0
+   * - ``frame_source_load``
+     - the same link, core and port resets together so that the copy loads
+       through the loop
+     - no word delivered
+   * - ``frame_source_map``
+     - map 7 with ``pN_frame`` stuck at 1, then map 5 written on an idle link
+     - no word delivered
+   * - ``snapshot_withdrawn``
+     - a request, then a core reset after the first ``cfg_clk`` edge, with a
+       capture at every edge
+     - status 0 from the fourth edge after the fall until the new snapshot, then
+       1; the readout after the reset holds every counter at 0
+   * - ``update_in_reset``
+     - map 6 written while the port is held in reset, words from the first edges
+       after the release
+     - the first word from edges 4 to 8 delivered, decoded with map 6
+   * - ``spare_update_in_reset``
+     - map 5 written during the reset on a link with ``pN_frame`` stuck at 1 and
+       the strobe on the spare lane
+     - every word from the fifth edge delivered
+   * - ``update_after_ring_reset``
+     - an update after a ring reset while the port is still held in reset
+     - the words after the release decoded with the update
+   * - ``stale_spare_map``
+     - map 5, spare-lane strobes in every pair with the pin idle, ring and port
+       resets together, each port released 10 to 230 ns before the ring
+     - no framing error counted and no word delivered
+
+The first seven failed on release 3.2's RTL and passed on release 3.3's, each run
+alone with seed 1, for example "source 0 delivered 864257a1, which it was not sent"
+(``frame_source_reset``) and "snapshot status 1 at cfg_clk edge 4 after rst_n fell
+with the request open" (``snapshot_withdrawn``). On release 3.2's RTL the whole
+bench failed 5 of its 12 runs, ``spare_reset`` and ``map_change`` among the
+failures, since they now expect the repaired framing. ``stale_spare_map`` was added
+for a survivor of the mutants check, ``copy_current`` set without a load: on that
+mutant it counted framing errors in 4 of 4 rounds, and it passes on the RTL. The
+bench passes all 20 items on release 3.3's RTL.
+
+``make deserializer-proof`` now gives the release 1.2 reference the same frame-source
+rule and asserts that every complete word was framed by one source in all four of
+its pairs; its cases refuse a deserializer without the rule, and, with the rule
+taken out of the reference too, the one-source assertion alone.
+
 Known limits
 ------------
+
+* The snapshot status bound after a core reset (8 ``cfg_clk`` cycles from the end
+  of the reset) is not measured by a test. By the RTL it is at most 7: 2 to 3
+  edges of the acknowledgement's reset synchronizer, then the 2 edges of its
+  synchronizer.
 
 * ``scan_out`` is not checked by the functional bench. The scan shift simulation
   checks every chain.
