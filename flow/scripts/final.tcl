@@ -2,6 +2,18 @@ set stage_input $::env(PNR_DIR)/6_2_eco.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 global_connect
+
+# antenna repair legalizes the diodes it adds and leaves the cells beside them placed, no longer fixed, so the
+# spare cells are fixed again; the floorplan check holds their places to the reference
+set refixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr refixed
+    }
+}
+puts "final: $refixed spare cells fixed again"
+
 check_placement -verbose
 report_design_area
 puts "final: [check_antennas -report_file $::env(PNR_DIR)/reports/6_final_antennas.txt] nets with antenna violations"

@@ -358,8 +358,9 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's bad inputs, `signoff --early` on the placed database, and release 3.2's bench under sign-off and its credit-link model (`make eco-bench`, `make eco-model`) |
-| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, and the spare flops' clock leaves), then the ECO stage and `make eco-signoff` for release 3.2; fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's bad inputs, `signoff --early` on the placed database, and the Murphi models (`make model`) |
+| `make src` | the bench and reference model that sign-off reads: release 3.1's `tb/palila_rdm_tb.sv` and `model/palila_rdm_model.sv`, which stay as they are, with `tb/palila_rdm_tb.patch` and `model/palila_rdm_model.patch` applied, in `build/src` |
+| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, and the spare flops' clock leaves); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/views` (doc/release.rst) |
 | `make check-views` | each view against the final layout and flat timing |
 | `make check-lef` | `build/views/palila_rdm.lef` against release 3.0's abstract in `flow/reference/palila_rdm_r30.lef`, which it must equal byte for byte below the reference's first line. The signal pins must also keep their directions, uses, layers, edges and order along each edge, VDD and VSS their use and layer, and SIZE must equal `die_width` by `die_height` of `flow/outline.tcl` |
@@ -374,7 +375,7 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | `make compare-models` | every arc of the twelve timing models in `build/views` against another release's (`MODELS_REFERENCE`), with the largest difference per model and per pin group; fails on a missing file or arc or an unread table, and above `MODELS_LIMIT` when one is given (`make compare-models-cases` refuses its bad inputs) |
 | `make floorplan-reference` | writes `flow/reference/floorplan_r31.txt` again: release 3.0's typed lines, each bank's Metal5 straps from `GRID_DB` and the spare groups from the placed database |
 | `make check-sim-cases` | the scan shift and four-state simulations on their bad inputs, each of which must fail |
-| `make deserializer-proof`, `make deserializer-proof-cases` | the deserializer's pair slots against release 1.2's shift register at the elastic buffer write, by k-induction (SBY, smtbmc with z3); the proof on a wrong slot load, an undecided depth, a missing `sby` and a missing design, each of which must fail |
+| `make deserializer-proof`, `make deserializer-proof-cases` | the deserializer's pair slots against release 1.2's shift register (given the frame-source rule of release 3.3) at the elastic buffer write, and every complete word framed by one source, by k-induction (SBY, smtbmc with z3); the proof on a wrong slot load, a deserializer without the frame-source rule, the same with the reference too (which only the one-source assertion refuses), an undecided depth, a missing `sby` and a missing design, each of which must fail |
 | `make power-breakdown`, `make check-power-cases` | sign-off's power of the final layout by clock tree part, flop unit and clock gate, with the ungated flops that load in few cycles (`scripts/power_breakdown.tcl` and `.py`); the breakdown on bad inputs, each of which must fail |
 | `make cts-power`, `make grt-power` | the clock and total power of the tree or global-route database on a sign-off run's workload activity (`ACTIVITY`), to judge a tree before routing |
 | `make reports` | clock insertion delay and skew per corner and mode, and the worst paths of each group |
@@ -386,15 +387,8 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | `make bench` | `signoff run signoff/palila_rdm.toml --only lock,design,bench` |
 | `make place` | synthesis (ORFS) and the project's own stages through detailed placement |
 | `make unit` | the unit benches in `tests/unit` |
-| `make model` | the Murphi models of release 3.1 (needs the Debian package rumur, which `.ci/run` installs; outside CI) |
-| `make eco-src`, `make eco-synth` | release 3.2's patched sources in `build/eco2/src` (every `eco/*.patch` applied to a copy of `rtl`, `tb`, `model` and the benches) and their synthesis, the reference for equivalence |
-| `make eco-bench`, `make eco-mutants`, `make eco-model`, `make eco-unit` | the ECO level's lock, design and bench checks (in `make ci`), its coverage and mutants, the credit-link model with the register (in `make ci`), and the unit benches on the patched copy |
-| `make eco-arrival` | on release 3.1's final database at fast: the earliest arrival at each node of the `out_credit` path and the clock at each candidate spare flop's leaf with its path from `clk` |
-| `make eco` | the ECO stage on release 3.1's final database: `7_1_edit` (fill on Metal1 to Metal4 removed, `eco/edit.tcl` applied), `7_2_route` (the edit nets routed alone on Metal1 to Metal4 in a scratch database, spliced back), `7_final` (antenna check, Metal1 to Metal4 fill, extraction), the GDS and the final netlist, each saved in `build/eco2/pnr` |
-| `make eco-signoff` | `signoff run signoff/palila_rdm_eco2.toml` and every ECO check: floorplan with the edit's spares (`SPARES_USED`), macros, chains with the register, fill and its bad input, timing with fill, scan shift on the ECO's chain list, four-state on the patched RTL, its synthesis and the final netlist, the LEF against release 3.1's, `clk` latency against release 3.1's (`flow/reference/clock_latency_r31.csv`), SRAM clock, the register's leaf, the mask list and the new paths; run by `make signoff` after release 3.1 |
-| `make eco-mask-list`, `make eco-mask-list-cases` | every GDS layer of the ECO that differs from release 3.1's GDS, with its XOR area, grouped into the masks to order; the report on generated layouts (equal, an added box, changes on three masks, a moved cell, and unreadable inputs, which must fail) |
-| `make eco-views`, `make eco-check-views`, `make eco-check-views-cases`, `make eco-reports`, `make eco-density`, `make eco-power-breakdown`, `make eco-compare-models` | the release 3.1 targets of the same names on the ECO's database, views in `build/eco2/views` with the ECO's chain list, the model comparison against release 3.1's views |
-| `make eco-new-paths`, `make eco-edit-nets`, `make runs/eco2_edit.png` | the slack of the new paths at slow and fast, the edit nets' wiring by layer, and the picture of the wiring that the edit added |
+| `make model` | the Murphi models of the credit link with the credit register and of the FIFO pipeline (needs the Debian package rumur, which `.ci/run` installs) |
+| `make eco-*` | release 3.2's ECO targets (`eco/eco2.mk`, with its patches and scripts in `eco/`), which run at commit b7ea1c7; the Makefile no longer includes them, since release 3.3 carries the change in its sources |
 
 Build outputs go to `build/`, which can be a link to a cache folder. The routing
 stages run on a fixed eight threads, since the router's result depends on the
