@@ -399,6 +399,23 @@ proc remove_sram_padding {} {
     }
 }
 
+# the tree builder balances a clock's gated subtrees and its ungated tree against each other by whole delay
+# buffers on its own estimate, and in release 3.3's placement it padded the ungated root until those sinks were
+# the latest of clk; its padding of a clock is taken out, so that balance_clock alone balances it on measured
+# arrivals
+proc remove_latency_padding {clock_name} {
+    set padding {}
+    dict for {name value} [clock_tree_cells] {
+        if {[lindex $value 0] eq $clock_name && [string match delaybuf* $name]} {
+            lappend padding $name
+        }
+    }
+    puts "clock padding $clock_name: [llength $padding] delay buffers of the tree builder removed"
+    if {[llength $padding]} {
+        remove_buffers {*}$padding
+    }
+}
+
 # any clock buffer whose loads see more than the slew limit, the balancing delay cells among them, goes up a
 # size at a time; a balancing buf_2 in front of a spread group of sinks otherwise sets the worst clock-pin slew
 proc limit_clock_slew {slew_limit} {

@@ -53,6 +53,7 @@ read_repair_constraints
 estimate_parasitics -placement
 split_clock_fanout 8
 remove_sram_padding
+remove_latency_padding clk
 estimate_parasitics -placement
 
 # leaves sized to their load: 0.2 ns of slew at slow gave up to 145 ps at typical once routed (release 2.0, run 020),
