@@ -12,6 +12,31 @@ layout the release build of commit 9e36998 reproduced (run 025), unless a sectio
 names another release. Figures that involve the SRAMs rest on the kit's Liberty
 views of RM_IHPSG13_1P_512x32_c2_bm_bist.
 
+Release 3.3
+-----------
+
+Release 3.3 (Palila-RDM release 3.3, runs 030 and 031) is release 3.2's function
+with three repairs, in a new layout of release 3.1's outline, pins, floorplan and
+spare groups (Palila-RDM plan, Release 3.3). It takes release 3.2's place at the
+chip top:
+
+* The LEF abstract equals release 3.0's below its first line (``make
+  check-lef``), as release 3.2's does.
+* ``clk``'s mean latency to its registers and SRAMs is within 0.1 ns of release
+  3.0's at slow and fast (``make check-clock-latency``): 2.231 ns and 0.912 ns
+  against 2.243 ns and 0.902 ns, and release 3.2's 2.244 ns and 0.903 ns.
+* It needs the next chip's serializer, as release 3.2 does.
+* Every mask changes, and the chains are new: 1,435 flops in each port chain,
+  1,022, 1,022 and 1,023 in the ``clk`` chains and 456 in the ``cfg_clk`` chain
+  (``palila_rdm_scan_chains.txt``), so the tester's pattern set must be made
+  again.
+* Power on the workload run at typical is 10.97 mW, 4.11 mW of it in the clock
+  trees, and the worst hold slack at fast is +0.033 ns.
+
+Its timing models are its own. They were not compared arc by arc with release
+3.2's, whose views were not rebuilt for this release; sign-off holds every port
+of both releases to the same budgets of the constraints.
+
 Release 3.2
 -----------
 

@@ -1475,3 +1475,14 @@ and the ring, so the release is a new layout instead. Its masks all change. The
 ring reset reaches the port domains only through ``u_ring_run_sync``, and the
 core reset reaches the ring domain only through ``u_snapshot_ack_reset``, as the
 rule on resets from another domain asks.
+
+The tree stage takes the tree builder's latency padding of ``clk`` out and leaves
+its balancing to the project's step (``remove_latency_padding`` in
+``flow/scripts/clock_balance.tcl``). The builder balances the gated subtrees and
+the ungated tree against each other by whole delay buffers on its own estimate,
+and in release 3.3's first layout it padded the ungated root with 11 buffers where
+release 3.1's got 7, which made the ungated sinks the latest of the clock and put
+``clk``'s mean latency 0.186 ns later than release 3.0's at slow. With the padding
+taken out, release 3.3's latency is within 0.02 ns of release 3.0's at slow and
+fast, the clock trees take 4.11 mW, and ``clk`` spreads over 0.40 ns at slow (run
+030). The port clocks and ``cfg_clk`` keep the builder's padding.

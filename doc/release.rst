@@ -42,13 +42,86 @@ Palila-RDM releases
      - ECO 2 on release 3.1 in metal and vias only: 10 credits and
        ``out_credit`` registered before the count, for the next chip's
        serializer
+   * - 3.3
+     - a414f2b
+     - runs 030 and 031
+     - release 3.2's function with three repairs, in a new layout that drops in
+       for release 3.2
 
 Each release is rebuilt by ``make signoff`` (with ``SIGNOFF_FLAGS=--release``) on a
 checkout of its commit, with an empty build folder. From release 2.0 on, the main
 line holds release 1.2's function in its sources: the ECO's patched RTL, bench,
 reference model and scan-shift bench are the files in ``rtl/``, ``tb/``, ``model/``
 and ``tests/scan/``, and the ECO's patches, steps and second sign-off level are
-found only in release 1.2's commit.
+found only in release 1.2's commit. From release 3.3 on, the sources hold release
+3.2's function, and ECO 2's patches, targets and sign-off level stay in ``eco/`` and
+``signoff/`` for commit b7ea1c7, outside the build.
+
+Release 3.3
+-----------
+
+Release 3.3 of Palila-RDM is release 3.2's function with three repairs, built from
+commit a414f2b (Palila-RDM plan, Release 3.3):
+
+* a word in progress is dropped, uncounted, in the first beat pair read from a
+  new frame source, so no word is built from pairs framed by two sources; release
+  3.2 delivered words made of idle lane content after a port reset or a change of
+  the map to 5 on a link whose frame pin had failed at 1 (Palila-RDM interface,
+  Framing and Resets);
+* a core reset drops a snapshot acknowledgement that the ring has already sampled
+  and keeps the request open, so the status bit is 0 within 4 ``cfg_clk`` cycles
+  and the core takes a snapshot of the cleared counters after the reset; release
+  3.2 kept status 1 and the counts from before the reset (Counter snapshot);
+* the configuration loop runs through a port reset, so a value written while the
+  port is held is in its copy at the release; release 3.2 decoded the first words
+  after the release with the old lane map or lost them (Configuration transfer).
+
+ECO 2's change (10 credits and the credit register) is in the sources, and the
+testbench and reference model are release 3.1's files with the patches that
+``make src`` applies. The repairs add 18 flops in five clock domains, so the
+release is a new layout by release 3.1's flow, floorplan, power grid and spare
+groups, with the tree stage changed to leave the balancing of ``clk`` to the
+project's step. Every mask changes. The LEF abstract equals release 3.0's (and
+so release 3.2's), the chains hold 1,435 flops per port, 1,022, 1,022 and 1,023 on
+``clk`` and 456 on ``cfg_clk``, and ``clk``'s latency is within 0.1 ns of release
+3.0's, so release 3.3 replaces release 3.2 at the chip top with a new scan
+pattern set. It needs the next chip's serializer, as release 3.2 does.
+
+A fresh checkout of commit a414f2b, with its build folder on an empty cache
+folder and eight threads, ran ``make signoff SIGNOFF_FLAGS=--release`` (run 031).
+Its databases and DEF are byte for byte those of run 030's second layout, on which
+the record was written, and sign-off gave SIGNOFF PASS under the release bars with
+30 checks passed, the record among them. ``make signoff`` exited 0 in 4,503 s with
+every project check passing in the release build's folder.
+
+Checks of release 3.3
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/palila_rdm.toml --release`` (from ``make signoff``)
+     - SIGNOFF PASS (run 031); figures as recorded by run 030: setup +1.249 ns,
+       hold +0.033 ns at fast, 10.97 mW on the workload run and 4.11 mW in the
+       clock trees, clock-pin slew 113 ps at typical, static drop 0.12%
+   * - floorplan, LEF, clock latency and SRAM clock
+     - release 3.1's floorplan, straps and spare groups; the abstract equal to
+       release 3.0's; ``clk`` -0.012 ns at slow and +0.010 ns at fast against
+       release 3.0; bank data registers 0.572 ns behind the SRAMs at slow
+   * - scan chains, scan shift, four-state reset, 512x64 exclusion
+     - 1,435 flops in each port chain, 1,022, 1,022 and 1,023 on ``clk``, 456 on
+       ``cfg_clk``, each shifting its exact length; the four-state simulations of
+       the RTL and both netlists passed; no 512x64 name anywhere
+   * - fill, timing with fill, density
+     - fill placement passed and its bad database refused; worst setup +0.413 ns
+       and worst hold +0.048 ns with the fill tied to ground; every owned layer at
+       least one point above its minimum
+   * - hand-off views (``make check-views``, ``make check-views-cases``, on run
+       030's folder, whose layout is this one)
+     - 26 views; at each corner all 592 functional and 598 shift arcs within the
+       tolerance; every edited view refused (8 of 8)
 
 Release 3.2
 -----------

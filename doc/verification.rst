@@ -666,6 +666,10 @@ rule and asserts that every complete word was framed by one source in all four o
 its pairs; its cases refuse a deserializer without the rule, and, with the rule
 taken out of the reference too, the one-source assertion alone.
 
+On release 3.3's layout (run 030), coverage by the own bench was 100% of lines and
+99.3% of branches, and the mutants check caught 29 of 30 and 20 of 20, the
+survivor being the parity counter's saturation limit as in earlier releases.
+
 Known limits
 ------------
 

@@ -57,16 +57,15 @@ Route, ECO stage and final
     final func: setup at slow WNS 1.000 ns, TNS 0.000 ns; hold WNS 0.125 ns at slow, 0.018 ns at fast
     final shift: setup at slow WNS 2.311 ns, TNS 0.000 ns; hold WNS 0.134 ns at slow, 0.018 ns at fast
 
-Sign-off and the record
------------------------
+Sign-off on the first layout
+----------------------------
 
 ``signoff run signoff/palila_rdm.toml -j 8 --record`` on this layout gave SIGNOFF
-PASS with 29 checks passed (record not compared, since the run wrote it), and its
-16 figures are ``runs/signoff.csv``. Coverage was 100% of lines and branches, and
-the mutants check caught every drawn mutant, ``stale_spare_map`` among the runs.
+PASS with 29 checks passed (record not compared, since the run wrote it), at
+commit 47bad37. That record was replaced by the second layout's (below).
 
-Project checks
---------------
+Project checks on the first layout
+----------------------------------
 
 Each check of ``make signoff`` ran on the same folder. All passed but two:
 
@@ -154,10 +153,87 @@ reads the arrivals it balances:
 The project's balancing added 254 buffers in place of 146, and reached its limit
 of eight passes with the earliest sinks 0.82 ns ahead of the latest before its
 quantile. The tree stage now takes the builder's padding of ``clk`` out
-(``remove_latency_padding``), and the layout was built again from the tree stage
-(below).
+(``remove_latency_padding``), and the layout was built again from the tree stage.
 
-Other figures of the layout: 11.42 mW on the workload run, 4.57 mW in the clock
+Second layout
+-------------
+
+The same folder ran every stage from the tree on again (commit c4f8407):
+
+::
+
+    clock padding clk: 76 delay buffers of the tree builder removed
+    clock balance clk: 254 buffers added
+    cts: setup at slow WNS 0.712 ns, TNS 0.000 ns; hold WNS 0.093 ns at slow, 0.007 ns at fast
+    grt: setup at slow WNS 0.941 ns, TNS 0.000 ns; hold WNS 0.039 ns at slow, 0.013 ns at fast
+    detail_route: 0 DRC markers
+    5_2_route: 1929 s
+    eco: 66 delay cells at hold endpoints below 0.05 ns
+    final: 0 spare cells fixed again
+    final func: setup at slow WNS 1.249 ns, TNS 0.000 ns; hold WNS 0.118 ns at slow, 0.033 ns at fast
+    final shift: setup at slow WNS 2.209 ns, TNS 0.000 ns; hold WNS 0.151 ns at slow, 0.029 ns at fast
+    ok   clk all slow func: mean 2.231 ns over 3075 sinks, release 3.0 2.243 ns, difference -0.012 ns, limit 0.100 ns
+    ok   clk all fast func: mean 0.912 ns over 3075 sinks, release 3.0 0.902 ns, difference +0.010 ns, limit 0.100 ns
+    ok   clk bank_data against sram slow func: 2.227 - 1.655 = +0.572 ns, at least -0.050 ns
+
+``signoff run signoff/palila_rdm.toml -j 8 --record`` on the second layout gave
+SIGNOFF PASS with 29 checks passed, and its 16 figures are ``runs/signoff.csv``
+(commit a414f2b):
+
+::
+
+    figures: ... synth_cells=23745 cell_area_um2=8.7501e+05 wire_length_um=2.6673e+06 power_mw=10.971
+             setup_slack_ns=1.2494 hold_slack_ns=0.033073 timed_endpoints=41004 exceptions=10
+    SIGNOFF PASS palila_rdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+By the own bench, coverage was 100% of lines and 99.3% of branches, and the
+mutants check caught 29 of 30 and 20 of 20. Every project check of ``make
+signoff`` then passed on the same folder (floorplan with the spare groups, 512x64,
+chains, fill and its bad database, timing with the fill, the checks' own tests 29
+of 29, scan shift through 8 chains, four-state on the RTL and both netlists, LEF,
+``clk`` latency, SRAM clock, spare leaves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Second layout
+     - Release 3.2
+   * - setup at slow, func and shift
+     - +1.000, +2.311 ns
+     - +1.249, +2.209 ns
+     - +0.826, +2.680 ns
+   * - hold at fast and slow
+     - +0.018, +0.125 ns
+     - +0.033, +0.118 ns
+     - +0.009, +0.118 ns
+   * - power on the workload run, clock trees
+     - 11.42, 4.57 mW
+     - 10.97, 4.11 mW
+     - 11.53, 4.70 mW
+   * - ``clk`` mean latency at slow and fast
+     - 2.429, 0.990 ns
+     - 2.231, 0.912 ns
+     - 2.244, 0.903 ns
+   * - ``clk`` skew at slow
+     - 0.56 ns
+     - 0.40 ns
+     - 0.60 ns
+   * - clock-pin slew at typical
+     - 110 ps
+     - 113 ps
+     - 116 ps
+   * - worst setup and hold with the fill tied to ground
+     - +0.070, +0.030 ns
+     - +0.413, +0.048 ns
+     - +0.241, +0.035 ns
+   * - static drop
+     - 0.11%
+     - 0.12%
+     - 0.12%
+
+Other figures of the first layout: 11.42 mW on the workload run, 4.57 mW in the clock
 trees, clock-pin slew 110 ps at typical, static drop 0.11%, ``clk`` skew 0.56 ns at
 slow; worst setup with the fill tied to ground +0.070 ns (the core reset's recovery
 path, +1.000 ns without the fill); chains of 1,435 flops per port, 1,022, 1,022 and

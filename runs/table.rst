@@ -333,3 +333,21 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 873,967
+   * - :doc:`030 <030_release33_layout>`
+     - c4f8407
+     - release 3.3, development build: the first layout stopped at the global route's hold floor on two scan inputs (delay-cell round widened), then passed sign-off but missed the ``clk`` latency limit by 0.086 ns; the tree stage now leaves ``clk``'s balancing to the project's step, and the second layout passed sign-off and every project check and wrote the record
+     - +1.249
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 875,005
+   * - :doc:`031 <031_release_build>`
+     - a414f2b
+     - release 3.3, release build: layout byte for byte run 030's second one, SIGNOFF PASS under the release bars (30 checks, record 18 of 18)
+     - +1.249
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 875,005

@@ -23,12 +23,12 @@ counters. The block is one flat level on IHP SG13G2.
 | 3.0 | 9e36998 | runs/025_release_build.rst (layout: runs/023_release_build.rst) | release 2.0's design in the next chip's 1,880 x 1,175 um slot: 11.4 mW, 4.5 mW in the clock trees, clock-pin slew 117 ps |
 | 3.1 | 59271a3 | runs/027_release_build.rst (layout: runs/026_spare_groups.rst) | release 3.0 with 53 spare groups for metal-only fixes, a drop-in for release 3.0: the same LEF, `clk` latency within 0.1 ns |
 | 3.2 | b7ea1c7 | runs/029_release_build.rst (ECO: runs/028_eco2.rst) | ECO 2 on release 3.1 in metal and vias only: 10 credits and `out_credit` registered before the count, for the next chip's serializer; seven masks change |
-| 3.3 | 47bad37 | runs/031_release_build.rst (layout: runs/030_release33_layout.rst) | release 3.2's function with three repairs (frame source change, withdrawn snapshot acknowledgement, configuration written during a port reset) in a new layout; `clk` latency 0.19 ns later at slow than the drop-in limit allows |
+| 3.3 | a414f2b | runs/031_release_build.rst (layout: runs/030_release33_layout.rst) | release 3.2's function with three repairs (frame source change, withdrawn snapshot acknowledgement, configuration written during a port reset) in a new layout, a drop-in for release 3.2 |
 
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
 its commit with an empty build folder.
 
-**Release 3.3, commit 47bad37, signed off; one project check fails.**
+**Release 3.3, commit a414f2b, signed off.**
 Release 3.3 is release 3.2's function with three repairs (doc/plan.rst, Release
 3.3): a word in progress is dropped, uncounted, when the frame source changes, so
 no word is built from pairs framed by two sources; a core reset drops a snapshot
@@ -38,7 +38,17 @@ port is held reaches it before the release. ECO 2's change is now in the sources
 and the testbench and reference model are release 3.1's locked files with the
 patches that `make src` applies. The repairs add 18 flops in five clock domains,
 so release 3.3 is a new layout by release 3.1's flow, floorplan and spare groups,
-and every mask changes. @RELEASE_BUILD@
+with the tree stage changed to leave the balancing of `clk` to the project's
+step, and every mask changes. A fresh checkout of commit a414f2b with an empty
+build folder ran `make signoff SIGNOFF_FLAGS=--release`
+(runs/031_release_build.rst): its databases and DEF equal run 030's byte for byte
+(the GDS equal by KLayout's layout comparison), and sign-off gave SIGNOFF PASS
+under the release bars with 30 checks, the record among them. `make signoff` exited 0 in
+4,503 s with every project check passing in the release build's folder. Release 3.3 takes
+10.97 mW on the workload run and 4.11 mW in the clock trees, with a clock-pin slew
+of 113 ps at typical, setup +1.249 ns and hold at fast +0.033 ns. `clk`'s latency
+is within 0.02 ns of release 3.0's and the LEF equals release 3.0's, so release 3.3
+replaces release 3.2 at the chip top, with a new scan pattern set for its chains.
 
 **Release 3.2, commit b7ea1c7, signed off at both levels.**
 Release 3.2 is ECO 2 on release 3.1, made in Metal1 to Metal4 and Via1 to Via3
@@ -164,29 +174,29 @@ column names another run.
 
 | Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 3.3 | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | +0.826 ns (the count bit through its new inverter), +2.680 ns | +1.000 ns, +2.311 ns | sign-off `slack` |
-| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | +0.009 ns (fast, the same path), +0.118 ns (slow, shift into the new register) | +0.018 ns (fast, an SRAM data input), +0.125 ns (slow) | sign-off `slack` |
-| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.241 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.070 ns (the core reset's recovery path into a port's write pointer), +0.030 ns (a scan data input) | `make fill-timing` |
-| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 to 3.3 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | 11.53 mW | 11.42 mW | sign-off `power`, goal `power_mw` |
-| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 to 3.3 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | 4.70 mW | 4.57 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
-| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 and later | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | 2.244 ns (slow), 0.903 ns (fast), within 0.1 ns of release 3.1's (+0.019, +0.006 ns) | 2.429 ns (slow), 0.990 ns (fast): +0.186 and +0.088 ns against release 3.0's, over the limit at slow (the check fails; runs/030_release33_layout.rst) | `make check-clock-latency` |
-| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | 0.490 ns after | 0.479 ns after | `make check-sram-clock` |
+| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | +0.826 ns (the count bit through its new inverter), +2.680 ns | +1.249 ns, +2.209 ns | sign-off `slack` |
+| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | +0.009 ns (fast, the same path), +0.118 ns (slow, shift into the new register) | +0.033 ns (fast), +0.118 ns (slow) | sign-off `slack` |
+| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.241 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.413 ns (the core reset's recovery path into a port's write pointer), +0.048 ns | `make fill-timing` |
+| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 to 3.3 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | 11.53 mW | 10.97 mW | sign-off `power`, goal `power_mw` |
+| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 to 3.3 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | 4.70 mW | 4.11 mW (the tree stage leaves the balancing of `clk` to the project's step) | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
+| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 and later | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | 2.244 ns (slow), 0.903 ns (fast), within 0.1 ns of release 3.1's (+0.019, +0.006 ns) | 2.231 ns (slow), 0.912 ns (fast), within 0.1 ns of release 3.0's (-0.012, +0.010 ns) | `make check-clock-latency` |
+| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | 0.490 ns after | 0.572 ns after | `make check-sram-clock` |
 | Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s, with 10 credits returned within 7 cycles | 100.0 M words/s, with 10 credits returned within 7 cycles | bench `workload` |
 | Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
 | SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | unchanged | unchanged | unchanged | bench and unit benches |
 | Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates; 1,113 spare cells (16,829 um2) counted apart | release 3.1's cells, none added, removed, moved or resized; 5 spare cells in use | 22,397 logic cells, 9,263 flops, 226 clock gates; 1,113 spare cells counted apart | sign-off `size` |
-| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | release 3.1's (73.0% placed and routed) | 69.27% placed without the spare cells (70.09% with them), 73.1% placed and routed | sign-off `placement` |
+| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | release 3.1's (73.0% placed and routed) | 68.33% at the floorplan without the spare cells (69.14% with them), 73.0% placed and routed | sign-off `placement` |
 | Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0; release 3.0's for release 3.1; release 3.1's for release 3.2 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | release 3.0's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r31.txt`, with the 53 spare groups and every bank's Metal5 straps; LEF equal to release 3.0's | release 3.1's, held by sign-off's frozen table; LEF equal to release 3.1's | release 3.1's: outline, pins, supply pins, banks, straps and spare groups as `flow/reference/floorplan_r31.txt`; LEF equal to release 3.0's | sign-off `goals`; `make check-floorplan-final` |
-| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | 0.12% | 0.11% | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | 0.12% | 0.12% | sign-off `ir` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | the same; the kit's extra rules passed on the recording build (run 026) | the same; seven masks change (Metal1 to Metal4, Via1 to Via3) | the same; a new layout, so every mask changes | sign-off `drc`, `lvs`, `antenna` |
-| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | release 3.1's on every layer (Metal4 39.51%, release 3.1 39.52%) | @DENSITY@ | `make density` |
+| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | release 3.1's on every layer (Metal4 39.51%, release 3.1 39.52%) | Activ 38.95%, Metal1 to Metal5 38.4 to 42.5%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make density` |
 | Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
 | Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | the same; the 106 spare flops off the chains, listed by the chain check | chain 4 at 1,023 with the credit register; 105 spare flops off the chains | 1,435 x 4, 1,022 x 2, 1,023, 456; every chain shifts its exact length | `make check-chains-final`, `make scan-shift` |
 | No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | the same | the same | the same | `make test-checks`, `make check-macros-final` |
-| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 to 3.3 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | 116 ps (limit 135 ps) | 110 ps (limit 135 ps) | sign-off `clocks` |
-| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | 0.60 ns | 0.56 ns | sign-off `clocks`, `make reports` |
+| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 to 3.3 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | 116 ps (limit 135 ps) | 113 ps (limit 135 ps) | sign-off `clocks` |
+| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | 0.60 ns | 0.40 ns | sign-off `clocks`, `make reports` |
 | TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | the same | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | 26 views, every arc within the tolerance; LEF equal to release 3.1's | @VIEWS@ | `make check-views`, `make check-lef` |
+| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | 26 views, every arc within the tolerance; LEF equal to release 3.1's | 26 views; 592 functional and 598 shift arcs per corner, none outside the tolerance; LEF equal to release 3.0's | `make check-views`, `make check-lef` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
@@ -212,6 +222,9 @@ Closed in release 3.3:
   before a ring reset never counts as loaded.
 - Sign-off's Gray-pointer crossing entry names bit 5 of the write index alone; the
   crossing check passes with it and fails with bit 4 named instead.
+- `clk`'s latency stays release 3.0's (-0.012 ns at slow, +0.010 ns at fast), with
+  the tree builder's padding of `clk` removed at the tree stage; the clock trees
+  take 4.11 mW (release 3.2: 4.70 mW) and `clk` spreads over 0.40 ns at slow.
 - Release 3.2's items of the metal edit (the rerouted-net count, the two spacing
   markers at `spare_g43_inv0`, the thinner setup, the unpadded shift hold into the
   register, the fill drawn again on Metal1 to Metal4) no longer apply to a new
@@ -312,14 +325,13 @@ Closed in release 2.0:
 
 Open or unchecked:
 
-- Release 3.3 fails `make check-clock-latency` at slow: `clk`'s mean latency is
-  2.429 ns, 0.186 ns later than release 3.0's against a limit of 0.1 ns (fast:
-  +0.088 ns, within). The tree builder padded the ungated tree's root with 11
-  delay buffers where release 3.1's sources got 7, against gated subtrees about
-  0.11 ns later in this placement, and the ungated sinks became the latest of the
-  clock (runs/030_release33_layout.rst). A chip built round release 3.2 must move
-  `clk` by that much or time the block with its own latency; no change to the tree
-  stage was tried.
+- The tree stage now removes the tree builder's latency padding of `clk` and leaves
+  its balancing to the project's step, after the builder's padding put the first
+  layout of release 3.3 0.186 ns later than release 3.0 at slow
+  (runs/030_release33_layout.rst). That step stopped at its limit of eight passes
+  with its earliest sinks 0.82 ns ahead of its target at the tree stage, so more
+  passes or a larger step were not tried; the port clocks and `cfg_clk` keep the
+  builder's padding.
 - Release 3.3's timing models were not compared with release 3.2's, whose views
   were not rebuilt on this machine (`make compare-models` needs them).
 - The bench: `snapshot_withdrawn` does not fill the overflow counters, so their
