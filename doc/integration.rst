@@ -4,10 +4,11 @@ Palila-RDM integration notes
 Palila-RDM is delivered as a hard block for the chip top. This document gives
 what the chip team needs to place, power, clock and time it. Port behaviour is in
 the interface document (Palila-RDM interface), and the floorplan and budgets are
-derived in the plan (Palila-RDM plan). The current release is 3.2, an ECO in metal
-and vias on release 3.1 whose abstract, pins and supplies are release 3.0's, and
-the next two sections give what changed with releases 3.2 and 3.1. The other
-figures are release 3.0's, measured on the recording build of run 023, whose
+derived in the plan (Palila-RDM plan). The current release is 3.3, a new layout
+of release 3.2's function with three repairs in release 3.1's outline, pins,
+floorplan and spare groups, whose abstract, pins and supplies are release 3.0's,
+and the next three sections give what changed with releases 3.3, 3.2 and 3.1. The
+other figures are release 3.0's, measured on the recording build of run 023, whose
 layout the release build of commit 9e36998 reproduced (run 025), unless a section
 names another release. Figures that involve the SRAMs rest on the kit's Liberty
 views of RM_IHPSG13_1P_512x32_c2_bm_bist.
@@ -245,8 +246,8 @@ of bits 34 to 0, where release 1.1 gave the even parity, so the serializer's
 receiver must check odd parity. ``out_data`` is all zeros while ``out_valid`` is 0,
 which has even parity and is never a valid word. Lane map 5 moves the frame strobe
 of a port to its spare lane, for a link whose frame lane has failed; the
-transmitter must move the strobe before the map is set (Palila-RDM interface,
-Framing).
+transmitter's procedure for a change of the map to or from 5 is in the interface
+(Palila-RDM interface, Framing).
 
 The outline, pins, LEF abstract, supply pins, clock trees and the placement of
 every cell of release 1.1 are unchanged, and the ECO's new cells lie in rows that
@@ -692,16 +693,16 @@ Scan
      - Flops
    * - 0 to 3
      - ``p0_clk`` to ``p3_clk``
-     - 1,431 each, the seven falling-edge capture flops first
-   * - 4
-     - ``clk``
-     - 1,023 (1,022 in release 3.1 and earlier)
-   * - 5 and 6
+     - 1,435 each, the seven falling-edge capture flops first
+   * - 4 and 5
      - ``clk``
      - 1,022 each
+   * - 6
+     - ``clk``
+     - 1,023
    * - 7
      - ``cfg_clk``
-     - 454
+     - 456
 
 The chains shift at 25 MHz on every clock, with ``test_mode`` and ``scan_en`` at
 1. ``palila_rdm_scan_chains.txt`` lists each chain's flops in shift order. In
@@ -711,7 +712,7 @@ Serializer
 ----------
 
 The serializer is in the ``clk`` domain and is reset by ``rst_n``. For release 3.2
-it must return the credit of each word it receives no later than 7 cycles after
-the word was on ``out_valid``, and holds up to 10 words. Releases 3.1 and earlier
-need a return within 6 cycles and hold up to 8 words. At either contract the
-block delivers one word per cycle.
+and later it must return the credit of each word it receives no later than 7
+cycles after the word was on ``out_valid``, and holds up to 10 words. Releases 3.1
+and earlier need a return within 6 cycles and hold up to 8 words. At either
+contract the block delivers one word per cycle.
