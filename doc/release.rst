@@ -119,9 +119,11 @@ Checks of release 3.3
        and worst hold +0.048 ns with the fill tied to ground; every owned layer at
        least one point above its minimum
    * - hand-off views (``make check-views``, ``make check-views-cases``, on run
-       030's folder, whose layout is this one)
+       030's folder, whose layout is this one, and by the same scripts on the
+       release build's folder in run 032)
      - 26 views; at each corner all 592 functional and 598 shift arcs within the
-       tolerance; every edited view refused (8 of 8)
+       tolerance; every edited view refused (8 of 8); density PASS on the
+       release build's GDS
 
 Release 3.2
 -----------

@@ -351,3 +351,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 875,005
+   * - :doc:`032 <032_release33_folder_checks>`
+     - a414f2b
+     - release 3.3, view checks (26 views, 592 and 598 arcs per corner within the tolerance), their 8 bad-input cases and the density report in run 031's folder: all passed
+     -
+     -
+     -
+     -
+     -
+     -
