@@ -631,10 +631,14 @@ Eight directed tests cover the repairs, each on every port:
      - map 7 with ``pN_frame`` stuck at 1, then map 5 written on an idle link
      - no word delivered
    * - ``snapshot_withdrawn``
-     - a request, then a core reset after the first ``cfg_clk`` edge, with a
-       capture at every edge
+     - overflow, parity and framing counters loaded (1,080 to 1,083 words sent
+       on each port into a stalled FIFO, then parity and framing errors), a
+       request, then a core reset after the first ``cfg_clk`` edge, with a
+       capture at every edge; four resets, ending 27, 34, 1 and 49.5 ns after a
+       ``cfg_clk`` edge
      - status 0 from the fourth edge after the fall until the new snapshot, then
-       1; the readout after the reset holds every counter at 0
+       1, and 1 from the eighth edge after the rise on; the readout after the
+       reset holds every counter at 0
    * - ``update_in_reset``
      - map 6 written while the port is held in reset, words from the first edges
        after the release
@@ -670,13 +674,42 @@ On release 3.3's layout (run 030), coverage by the own bench was 100% of lines a
 99.3% of branches, and the mutants check caught 29 of 30 and 20 of 20, the
 survivor being the parity counter's saturation limit as in earlier releases.
 
+After release 3.3
+-----------------
+
+The bench of the main line differs from release 3.3's in ``snapshot_withdrawn``
+alone; the design is release 3.3's.
+
+* In release 3.3 the test loaded only the parity and framing counters, so its
+  readout of zeros after the reset said nothing of the overflow counters: on a
+  scratch copy of the RTL whose overflow counters kept their value through a core
+  reset, the whole bench of release 3.3 passed its 20 items. The test now sends
+  1,080 to 1,083 words into a stalled FIFO on each port first, and on that copy it
+  fails ("readback 3 us after a core reset 57.0 ns after the request: port 0
+  overflow words 50, expected 0 to 0; ...").
+* It checks the status bound after a core reset: the status must be 1 from the
+  eighth ``cfg_clk`` edge after ``rst_n`` rises, at two more phases of the rise
+  (1 ns after and 0.5 ns before an edge) beside the two that it had (Known limits
+  below gives what was measured).
+
+The run of ``ring``, ``snapshot_withdrawn`` and ``stale_spare_map`` now simulates
+1 ms (4.9 s under Verilator), and the bench passes all 20 items.
+
 Known limits
 ------------
 
 * The snapshot status bound after a core reset (8 ``cfg_clk`` cycles from the end
-  of the reset) is not measured by a test. By the RTL it is at most 7: 2 to 3
-  edges of the acknowledgement's reset synchronizer, then the 2 edges of its
-  synchronizer.
+  of the reset) is checked by ``snapshot_withdrawn`` at four phases of the
+  reset's end against ``cfg_clk`` only. On release 3.3's RTL the status was 1
+  from the fifth edge after the rise at the first three resets and from the
+  sixth at the fourth (seed 1, read with a temporary print in a scratch copy of
+  the bench); by the RTL it is at most 7: 2 to 3 edges of the acknowledgement's
+  reset synchronizer, then the 2 edges of its synchronizer. On a scratch copy of
+  the RTL whose acknowledgement synchronizer was released three ``cfg_clk`` edges
+  later, the status came at the eighth edge after the first three resets and at
+  the ninth after the fourth, and the check failed there ("snapshot status 0 at
+  cfg_clk edge 8 after rst_n rose with the request open"). A delay of two edges
+  would pass.
 
 * ``scan_out`` is not checked by the functional bench. The scan shift simulation
   checks every chain.

@@ -203,6 +203,19 @@ at all three corners; LVS treats the SRAMs as the kit's black boxes.
 
 ## Closed, open and unchecked
 
+Closed on the main line after release 3.3 (bench only; the design is release 3.3's):
+
+- `snapshot_withdrawn` fills the overflow counters before its request, so its
+  readout of zeros after the core reset covers them too; on a scratch copy of the
+  RTL whose overflow counters kept their value through a core reset, the bench of
+  release 3.3 passed and this one fails (doc/verification.rst, Release 3.3).
+- `snapshot_withdrawn` checks the status bound after a core reset: status 1 from
+  the eighth `cfg_clk` edge after `rst_n` rises, at four phases of the rise; it
+  failed (at one of the four) on a scratch copy whose acknowledgement
+  synchronizer was released three edges later.
+- The view checks, their bad-input cases and the density report passed in release
+  3.3's release build folder too (runs/032_release33_folder_checks.rst).
+
 Closed in release 3.3:
 
 - A word begun under one frame source is no longer completed under the other:
@@ -228,7 +241,8 @@ Closed in release 3.3:
 - Release 3.2's items of the metal edit (the rerouted-net count, the two spacing
   markers at `spare_g43_inv0`, the thinner setup, the unpadded shift hold into the
   register, the fill drawn again on Metal1 to Metal4) no longer apply to a new
-  layout; setup is +1.000 ns and hold at fast +0.018 ns.
+  layout; release 3.3's setup is +1.249 ns and hold at fast +0.033 ns (sign-off
+  on run 030's second layout).
 
 Closed in release 3.2:
 
@@ -334,12 +348,13 @@ Open or unchecked:
   builder's padding.
 - Release 3.3's timing models were not compared with release 3.2's, whose views
   were not rebuilt on this machine (`make compare-models` needs them).
-- The bench: `snapshot_withdrawn` does not fill the overflow counters, so their
-  0 after the reset proves little; the limit of one lost word at a change of frame
-  source is checked only at simple changes (five per run in `spare_rate` and
-  `ring`); the status bound of 8 `cfg_clk` cycles after a core reset is argued from
-  the RTL (at most 7) and not measured; the bench took up to 47 s on a loaded
-  machine against its 40 s budget.
+- The bench: the limit of one lost word at a change of frame source is checked
+  only at simple changes (five per run in `spare_rate` and `ring`); the status
+  bound of 8 `cfg_clk` cycles after a core reset is checked by
+  `snapshot_withdrawn` at four phases of the reset's end only (status 1 from the
+  fifth or sixth edge on release 3.3's RTL, so a delay of two more edges would
+  pass); the bench took up to 50 s on a
+  loaded machine against its 40 s budget.
 - The ECO 2 level (`signoff/palila_rdm_eco2.toml`, `eco/`) runs at commit b7ea1c7
   only; its crossing entry was narrowed in the tree with the main level's but was
   not run again.
