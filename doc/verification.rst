@@ -693,7 +693,11 @@ alone; the design is release 3.3's.
   below gives what was measured).
 
 The run of ``ring``, ``snapshot_withdrawn`` and ``stale_spare_map`` now simulates
-1 ms (4.9 s under Verilator), and the bench passes all 20 items.
+1 ms (4.9 s under Verilator), and the bench passes all 20 items. Sign-off's
+gate-level simulation with this bench (``--only gatesim``, on run 030's folder,
+whose layout is release 3.3's) passed all 24 items, the synthesized and final
+netlists from each of its four starts; the longer run took 9.2 s on the final
+netlist.
 
 Known limits
 ------------
