@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: src floorplan-trial ir-estimate cts-power grt-power all macros synth floorplan place cts grt route final gds picture check-floorplan check-macros check-chains test-checks bench mutants early unit model ci \
 	check-floorplan-final check-floorplan-cases check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing density check-density-cases scan-shift four-state four-state-synth views check-views check-lef check-lef-cases check-clock-latency check-sram-clock check-views-cases check-sim-cases reports signoff \
-	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases check-base-layers check-base-layers-cases check-spare-leaves check-spare-leaves-cases floorplan-reference compare-models compare-models-cases FORCE
+	deserializer-proof deserializer-proof-cases power-breakdown check-power-cases check-base-layers check-base-layers-cases check-spare-leaves check-spare-leaves-cases floorplan-reference compare-models compare-models-cases check-antenna check-antenna-cases FORCE
 
 all: place
 
@@ -246,7 +246,7 @@ unit:
 model:
 	@if [ -f model/run.sh ]; then bash model/run.sh; else echo "model: no model/run.sh"; fi
 
-ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases early model
+ci: bench mutants unit deserializer-proof deserializer-proof-cases place check-floorplan check-macros check-chains test-checks four-state-synth check-lef-cases check-antenna-cases early model
 
 VIEW_DIR := $(CURDIR)/build/views
 VIEW_WORK := $(CURDIR)/build/views_work
@@ -424,7 +424,7 @@ SIGNOFF_FLAGS ?=
 # the whole sign-off run on the final layout, then the project's own checks; each check runs, and any failure fails
 # the target. The checks are called as plain make, since make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS := check-floorplan-final check-macros-final check-chains-final check-fill-final check-fill-cases fill-timing \
-	test-checks scan-shift four-state check-lef check-clock-latency check-sram-clock check-spare-leaves
+	test-checks scan-shift four-state check-lef check-clock-latency check-sram-clock check-spare-leaves check-antenna-cases check-antenna
 
 scan-shift: $(PNR_DIR)/6_final.odb
 	scripts/scan_shift_sim.sh $(PNR_DIR)/6_final.odb $(PNR_DIR)/3_4_stitch_chains.txt build/checks/scan_shift
@@ -514,6 +514,22 @@ density: $(DENSITY_GDS)
 # minimum and a missing layer, and passes a layout within every limit
 check-density-cases:
 	tests/cases/density/run.sh build/tests/density
+
+# the kit's antenna rule on the final GDS with the SRAMs' own metal and gates, a diffusion protecting a gate only
+# from the layer that joins it (scripts/check_antenna_strict.sh). ANTENNA_GDS checks another GDS.
+ANTENNA_GDS ?= $(PNR_DIR)/6_final.gds
+ANTENNA_THREADS ?= 4
+
+check-antenna: $(ANTENNA_GDS)
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/antenna.txt
+	scripts/check_antenna_strict.sh $< $(DESIGN_NAME) build/checks/antenna $(ANTENNA_THREADS)
+	cp build/checks/antenna/antenna.txt $(REPORT_DIR)/antenna.txt
+
+# the strict check on an inverter with a long wire, alone, with a diode joined low and high, and at a ratio that
+# stands; and its refusal of a missing layout, a wrong top cell and five broken reports
+check-antenna-cases:
+	tests/cases/antenna/run.sh build/tests/antenna
 
 check-macros-final: $(PNR_DIR)/6_final.gds
 	tclsh scripts/check_macro_names.tcl $(NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
