@@ -101,15 +101,15 @@ endif
 CORNER_SCRIPTS := flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SDC_FUNC)
 
 $(eval $(call stage,4_1_cts,$(PNR_DIR)/3_4_stitch.odb,cts,$(CORNER_SCRIPTS) flow/scripts/clock_balance.tcl))
-$(eval $(call stage,5_1_grt,$(PNR_DIR)/4_1_cts.odb,global_route,$(CORNER_SCRIPTS)))
+$(eval $(call stage,5_1_grt,$(PNR_DIR)/4_1_cts.odb,global_route,$(CORNER_SCRIPTS) flow/scripts/macro_diodes.tcl))
 
 # the router's result depends on its thread count, so routing stages run on a fixed eight
 THREADS_5_2_route := 8
 THREADS_6_2_eco := 8
 $(eval $(call stage,5_2_route,$(PNR_DIR)/5_1_grt.odb,detail_route,))
 $(eval $(call stage,6_1_fill,$(PNR_DIR)/5_2_route.odb,fill,))
-$(eval $(call stage,6_2_eco,$(PNR_DIR)/6_1_fill.odb,eco,$(CORNER_SCRIPTS) $(PNR_DIR)/6_1_fill_max.spef $(PNR_DIR)/6_1_fill_min.spef))
-$(eval $(call stage,6_final,$(PNR_DIR)/6_2_eco.odb,final,flow/density_fill.json))
+$(eval $(call stage,6_2_eco,$(PNR_DIR)/6_1_fill.odb,eco,$(CORNER_SCRIPTS) $(PNR_DIR)/6_1_fill_max.spef $(PNR_DIR)/6_1_fill_min.spef flow/scripts/macro_diodes.tcl))
+$(eval $(call stage,6_final,$(PNR_DIR)/6_2_eco.odb,final,flow/density_fill.json flow/scripts/macro_diodes.tcl))
 
 # timing of the final layout in each mode, on its own extraction
 $(PNR_DIR)/reports/final_timing.txt: $(PNR_DIR)/6_final.odb flow/scripts/final_timing.tcl $(CORNER_SCRIPTS) $(SDC_SHIFT)

@@ -78,8 +78,13 @@ puts "eco: $delayed delay cells at hold endpoints below $margin ns"
 if {$setup_wns < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
+# a delay cell in front of an SRAM input takes the pin off the net of its diode, which then needs one of its own
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+macro_diodes::add eco_macro_diode
 detailed_placement
+global_connect
 check_placement -verbose
+macro_diodes::check eco
 
 set touched 0
 foreach net [$block getNets] {

@@ -15,6 +15,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "final: $refixed spare cells fixed again"
 
 check_placement -verbose
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+macro_diodes::check final
 report_design_area
 puts "final: [check_antennas -report_file $::env(PNR_DIR)/reports/6_final_antennas.txt] nets with antenna violations"
 

@@ -110,6 +110,15 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "grt: [llength $pins] delay cells in front of pins short of hold, $sram_pins of them SRAM pins, round $round"
 }
 
+# a diode beside each SRAM input and each gate on an SRAM output, once no later repair here splits their nets
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+global_route -start_incremental
+macro_diodes::add macro_diode
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_diodes.rpt
+macro_diodes::check grt
+
 # antennas: diodes with a margin on the ratio, since detailed routes run longer than their guides
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
