@@ -70,7 +70,7 @@ $(eval $(call stage,2_2_floorplan,$(PNR_DIR)/2_1_scan.odb,floorplan,$(PIN_DIR)/s
 $(eval $(call stage,2_3_pdn,$(PNR_DIR)/2_2_floorplan.odb,pdn,))
 $(eval $(call stage,3_1_gpl,$(PNR_DIR)/2_3_pdn.odb,global_place,flow/scripts/spares.tcl flow/scripts/constraints.tcl $(SDC_FUNC)))
 $(eval $(call stage,3_2_resize,$(PNR_DIR)/3_1_gpl.odb,resize,flow/scripts/constraints.tcl $(SDC_FUNC)))
-$(eval $(call stage,3_3_dpl,$(PNR_DIR)/3_2_resize.odb,detail_place,))
+$(eval $(call stage,3_3_dpl,$(PNR_DIR)/3_2_resize.odb,detail_place,flow/scripts/macro_diodes.tcl))
 
 $(PNR_DIR)/timing.stamp: $(PNR_DIR)/3_3_dpl.odb FORCE
 	$(STAMP) $@ $< flow/scripts/timing.tcl flow/scripts/constraints.tcl flow/scripts/load.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -516,9 +516,10 @@ check-density-cases:
 	tests/cases/density/run.sh build/tests/density
 
 # the kit's antenna rule on the final GDS with the SRAMs' own metal and gates, a diffusion protecting a gate only
-# from the layer that joins it (scripts/check_antenna_strict.sh). ANTENNA_GDS checks another GDS.
+# from the layer that joins it (scripts/check_antenna_strict.sh). ANTENNA_GDS checks another GDS; ANTENNA_THREADS
+# sets the deck's threads (eight, as make signoff runs its checks one after another).
 ANTENNA_GDS ?= $(PNR_DIR)/6_final.gds
-ANTENNA_THREADS ?= 4
+ANTENNA_THREADS ?= 8
 
 check-antenna: $(ANTENNA_GDS)
 	mkdir -p $(REPORT_DIR)

@@ -78,7 +78,7 @@ puts "eco: $delayed delay cells at hold endpoints below $margin ns"
 if {$setup_wns < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
-# a delay cell in front of an SRAM input takes the pin off the net of its diode, which then needs one of its own
+# a delay cell in front of an SRAM input takes the pin off the net of its diode, which then moves to the pin's net
 source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
 macro_diodes::add eco_macro_diode
 detailed_placement

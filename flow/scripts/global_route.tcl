@@ -110,7 +110,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "grt: [llength $pins] delay cells in front of pins short of hold, $sram_pins of them SRAM pins, round $round"
 }
 
-# a diode beside each SRAM input and each gate on an SRAM output, once no later repair here splits their nets
+# a diode for each SRAM input and each gate on an SRAM output that the repairs here took off its diode's net
 source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
 global_route -start_incremental
 macro_diodes::add macro_diode

@@ -9,8 +9,11 @@
 # final GDS (scripts/check_antenna_strict.sh) tells whether the routes join each diode low enough.
 
 namespace eval macro_diodes {
-    # a diode or tie cell counts as beside a pin within this Manhattan distance of its centre, in um
-    variable reach 40.0
+    # a diode or tie cell counts as beside a pin within this Manhattan distance of its centre, in um. An SRAM
+    # input's gate is 0.2 um2 by its LEF, so each micron of minimum-width Metal2 or Metal3 adds about 1 to its ratio,
+    # and the SRAM's own metal takes up to 82 of the limit of 200: a route to a diode within 60 um, at up to one and
+    # a half times that length, keeps the part of the net that the diode may not yet protect under the limit.
+    variable reach 60.0
     # the legalizer puts a diode near the spot it is given: under an SRAM input, below the macro's halo
     variable halo 10.0
     variable master_name sg13g2_antennanp
@@ -43,7 +46,9 @@ proc macro_diodes::nearest {iterm net masters} {
 }
 
 # every pin that needs protection: {kind pin net} with kind "input" (an SRAM input not tied) or "sink" (a gate on
-# an SRAM output), and the tied inputs apart as {tied pin net}
+# an SRAM output), and apart the tied inputs as {tied pin net} and the clock inputs not tied as {clock pin net}. A
+# diode on a clock net would be a sink of the tree, which the tree builder does not take: the clock pins are left to
+# the tree's leaf buffers and to the strict antenna check.
 proc macro_diodes::pins {} {
     variable master_name
     set block [ord::get_db_block]
@@ -58,6 +63,13 @@ proc macro_diodes::pins {} {
             switch [$mterm getIoType] {
                 INPUT {
                     set kind input
+                    set lib_pin [lindex [get_lib_pins -quiet "[[$inst getMaster] getName]/[$mterm getName]"] 0]
+                    if {$lib_pin eq ""} {
+                        error "macro_diodes: no Liberty pin for [[$inst getMaster] getName]/[$mterm getName]"
+                    }
+                    if {[get_property $lib_pin is_clock]} {
+                        set kind clock
+                    }
                     foreach other [$net getITerms] {
                         if {[[$other getMTerm] getIoType] eq "OUTPUT" &&
                             [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
@@ -88,6 +100,7 @@ proc macro_diodes::unprotected {} {
     set missing {}
     foreach entry [pins] {
         lassign $entry kind iterm net
+        if {$kind eq "clock"} continue
         set masters [expr {$kind eq "tied" ? [list sg13g2_tielo sg13g2_tiehi $master_name] : [list $master_name]}]
         set best [nearest $iterm $net $masters]
         if {![llength $best]} {
@@ -103,9 +116,47 @@ proc macro_diodes::pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# adds a diode beside each pin that has none; the caller legalizes, connects supplies and routes them
+# the diodes this script placed whose net no longer needs them: a delay cell in front of an SRAM input, or a buffer
+# behind an SRAM output, leaves the diode on a net without SRAM pins
+proc macro_diodes::free_diodes {entries} {
+    variable master_name
+    set needed [dict create]
+    foreach entry $entries {
+        if {[lindex $entry 0] ne "clock"} {
+            dict set needed [[lindex $entry 2] getName] 1
+        }
+    }
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || ![string match *macro_diode_* [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || ![dict exists $needed [$net getName]]} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+proc macro_diodes::connect {diode net} {
+    set iterm [$diode findITerm A]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set keep [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $keep
+    }
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $keep
+}
+
+# gives each pin that has none a diode: a free one of this script's diodes within reach, moved to the pin's net
+# without moving its cell, or else a new one; the caller legalizes, connects supplies and routes them
 proc macro_diodes::add {prefix} {
     variable halo
+    variable reach
     variable master_name
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -113,10 +164,37 @@ proc macro_diodes::add {prefix} {
     if {$master eq "NULL"} {
         error "macro_diodes: no $master_name in the libraries"
     }
+    set free [free_diodes [pins]]
+    set missing [unprotected]
+    # free diodes go to pins nearest first, so that a pin whose own diode was left behind gets that one back
+    set pairs {}
+    for {set i 0} {$i < [llength $missing]} {incr i} {
+        set iterm [lindex $missing $i 1]
+        foreach diode $free {
+            set d [distance $iterm $diode]
+            if {$d <= $reach} {
+                lappend pairs [list $d $i $diode]
+            }
+        }
+    }
+    set given [dict create]
+    set taken [dict create]
+    foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair d i diode
+        if {[dict exists $given $i] || [dict exists $taken $diode]} continue
+        dict set given $i $diode
+        dict set taken $diode 1
+    }
     set index 0
     set added [dict create input 0 sink 0 tied 0]
-    foreach entry [unprotected] {
-        lassign $entry kind iterm net
+    set moved 0
+    for {set i 0} {$i < [llength $missing]} {incr i} {
+        lassign [lindex $missing $i] kind iterm net
+        if {[dict exists $given $i]} {
+            connect [dict get $given $i] $net
+            incr moved
+            continue
+        }
         while {[$block findInst ${prefix}_$index] ne "NULL"} {
             incr index
         }
@@ -132,14 +210,12 @@ proc macro_diodes::add {prefix} {
         }
         $diode setLocation [expr {max(0, $x)}] [expr {max(0, $y)}]
         $diode setPlacementStatus PLACED
-        set keep [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$diode findITerm A] connect $net
-        $net setDoNotTouch $keep
+        connect $diode $net
         dict incr added $kind
     }
-    puts "macro_diodes: [dict get $added input] diodes at SRAM inputs, [dict get $added sink] at gates on SRAM outputs,\
-        [dict get $added tied] at tied inputs without their tie cell beside them"
+    puts "macro_diodes: [dict get $added input] new diodes at SRAM inputs, [dict get $added sink] at gates on SRAM\
+        outputs, [dict get $added tied] at tied inputs without their tie cell beside them; $moved diodes moved to the\
+        net of a pin beside them; [expr {[llength $free] - $moved}] diodes left on nets without SRAM pins"
     return [expr {[dict get $added input] + [dict get $added sink] + [dict get $added tied]}]
 }
 
@@ -149,8 +225,13 @@ proc macro_diodes::check {stage} {
     variable master_name
     set worst [dict create input 0.0 sink 0.0 tied 0.0]
     set count [dict create input 0 sink 0 tied 0]
+    set clocks 0
     foreach entry [pins] {
         lassign $entry kind iterm net
+        if {$kind eq "clock"} {
+            incr clocks
+            continue
+        }
         set masters [expr {$kind eq "tied" ? [list sg13g2_tielo sg13g2_tiehi $master_name] : [list $master_name]}]
         set best [nearest $iterm $net $masters]
         dict incr count $kind
@@ -162,6 +243,7 @@ proc macro_diodes::check {stage} {
         puts [format "%s: %d %s pins, nearest diode%s at most %.1f um from the pin" $stage $n $kind \
             [expr {$kind eq "tied" ? " or tie cell" : ""}] [dict get $worst $kind]]
     }
+    puts "$stage: $clocks SRAM clock pins left to the clock tree"
     set missing [unprotected]
     foreach entry $missing {
         lassign $entry kind iterm net d
