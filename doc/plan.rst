@@ -1486,3 +1486,49 @@ release 3.1's got 7, which made the ungated sinks the latest of the clock and pu
 taken out, release 3.3's latency is within 0.02 ns of release 3.0's at slow and
 fast, the clock trees take 4.11 mW, and ``clk`` spreads over 0.40 ns at slow (run
 030). The port clocks and ``cfg_clk`` keep the builder's padding.
+
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3's sources in a new layout by release 3.3's flow and
+floorplan, with an antenna diode beside each SRAM input and beside each gate that
+an SRAM output drives.
+
+The kit's antenna rule is judged on the GDS, where a net's metal is summed up the
+layers against the gates it reaches, the SRAMs' own metal and gates among them.
+OpenROAD's ``check_antennas`` and ``repair_antennas`` see an SRAM only through its
+abstract, and sign-off's ``antenna`` check passes release 3.3. The kit's deck
+counts any diffusion on a net as protection from Metal1 up, so a net that reaches
+its driver only through a higher layer passes it too. ``make check-antenna`` runs
+the kit's deck on the final GDS with a diffusion counting only from the layer
+that joins it to the gate (``scripts/check_antenna_strict.sh``); a ratio above the
+limit of 200 stands up to 220, and above that the check fails. On release 3.3's
+layout it fails on two SRAM address inputs, at 242.7 and 230.5 from Metal3, where
+the SRAM's gates collect the route's Metal3 before the driver joins (run 033).
+
+``flow/scripts/macro_diodes.tcl`` places the diodes and checks them:
+
+* At detailed placement (``3_3_dpl``) an ``sg13g2_antennanp`` goes under each SRAM
+  input, below the macro's halo, and at each gate on an SRAM output, while the
+  rows beside the SRAMs' pins still have room; the tree and the repairs place
+  around them. An input tied by a tie cell within reach gets none, since the tie
+  cell's drain is a diffusion beside it. The SRAMs' clock pins get none, since
+  the tree builder crashed on diodes on ``clk``; the strict deck judges those
+  nets as it judges the rest.
+* The repairs of the tree stage and of global route put delay cells in front of
+  SRAM inputs and buffers behind SRAM outputs, which leaves a diode on a net
+  without SRAM pins. At global route, and again after the ECO stage's delay
+  cells, those diodes move to the new nets of the pins beside them, nearest pairs
+  first, without moving a cell; a pin still without one gets a new diode.
+* At those stages and at ``6_final`` the flow stops where an SRAM input or a gate
+  on an SRAM output has no diode (a tied input: no tie cell or diode) within 60
+  um. An SRAM input's gate is 0.2 um2 by its LEF, so each micron of minimum-width
+  Metal2 or Metal3 adds about 1 to its ratio, and the SRAM's own metal takes up to
+  82 of the 200: a route to a diode within 60 um, at up to one and a half times
+  that length, stays under the limit before the diode joins.
+
+Release 3.4 has 352 diodes at SRAM inputs and 256 at gates on SRAM outputs from
+placement, 10 more at gates on SRAM outputs from global route and the ECO stage,
+and the flow's own antenna repair besides. The strict deck finds no gate above
+220 on its GDS; one net of a repair buffer, not an SRAM's, stands at 200.6 (run
+033). The floorplan, power grid, pins and spare groups are release 3.3's.
