@@ -527,8 +527,9 @@ check-antenna: $(ANTENNA_GDS)
 	scripts/check_antenna_strict.sh $< $(DESIGN_NAME) build/checks/antenna $(ANTENNA_THREADS)
 	cp build/checks/antenna/antenna.txt $(REPORT_DIR)/antenna.txt
 
-# the strict check on an inverter with a long wire, alone, with a diode joined low and high, and at a ratio that
-# stands; and its refusal of a missing layout, a wrong top cell and five broken reports
+# the strict check on an inverter with a long wire, alone, with a diode joined low and high, at a ratio that
+# stands and with a work folder given relative; and its refusal of a missing layout, a wrong top cell and five
+# broken reports
 check-antenna-cases:
 	tests/cases/antenna/run.sh build/tests/antenna
 

@@ -19,6 +19,8 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 command -v klayout > /dev/null || { echo "antenna: ERROR no klayout"; exit 2; }
 rm -rf "$work"
 mkdir -p "$work"
+# KLayout reads a relative report path from the layout's folder
+work=$(realpath "$work")
 
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$work/strict.drc"

@@ -45,6 +45,9 @@ layout bad 1 "^FAIL  gate at \(0\.715, 0\.960\) in palila_rdm: ratio 249\.1 \(fr
 layout good 0 "^antenna: 0 gates above the metal ratio limit of 200"
 layout joined_high 1 "^FAIL  gate at \(0\.715, 0\.960\) in palila_rdm: ratio 249\.1 \(from Metal2"
 layout stands 0 "^stands gate at \(0\.715, 0\.960\) in palila_rdm: ratio 207\.7"
+# the bad layout with the work folder given relative to the repository, as make check-antenna gives it
+expect relative_work 1 "^FAIL  gate at \(0\.715, 0\.960\) in palila_rdm: ratio 249\.1 \(from Metal2" \
+    scripts/check_antenna_strict.sh "$work/bad.gds" palila_rdm "$(realpath -m --relative-to=. "$work/relative_work")" 1
 expect no_layout 2 "^antenna: ERROR no layout" \
     scripts/check_antenna_strict.sh "$work/missing.gds" palila_rdm "$work/no_layout" 1
 expect wrong_top 2 "^antenna: ERROR the deck did not run to its end" \
