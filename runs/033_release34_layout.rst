@@ -14,8 +14,10 @@ Release 3.3's layout
 
 Commit 97cc9ba, whose flow, sources and constraints equal release 3.3's commit
 a414f2b, was built to GDS with four threads for the stages other than routing,
-and from global route on again with eight. The two passes' logs from global
-route to the final stage are line for line the same apart from the thread count.
+and from global route on again with eight. The tree stage's database equals that
+of the first pass of release 3.4 below, built with eight threads, byte for byte,
+and the two passes' logs from global route to the final stage are line for line
+the same apart from the thread count.
 This layout's GDS was not compared byte for byte with the release build of run
 031, whose folder is gone.
 
@@ -155,3 +157,33 @@ the release build compares with:
              max_delays_ns=8.5
     SIGNOFF PASS palila_rdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+
+``make signoff`` then ran the project's checks in the same folder, and each passed
+but the last: floorplan, macros, chains, fill and its bad input, timing with the
+fill (worst setup +0.120 ns on the core reset's recovery path into a port's write
+pointer, 0.932 ns less than without the fill; worst hold +0.050 ns), the checks'
+own tests (29 of 29), scan shift (8 chains, 2,934 shift cycles), four-state reset,
+the LEF (equal to release 3.0's), ``clk`` latency (+0.002 ns at slow, +0.016 ns at
+fast against release 3.0), the SRAM clock (+0.573 ns), the spare leaves and the
+antenna check's cases. ``make check-antenna`` stopped after the deck had run 514
+s: the Makefile gives the check a relative work folder, and KLayout opened the
+relative report path from the layout's folder (``Unable to open file:
+.../pnr//build/checks/antenna/antenna.lyrdb``). The check refused the run, as a
+report it cannot read must be refused, and ``make signoff`` exited 2 after 3,749
+s. The script now makes its work folder absolute, and a case with a relative work
+folder fails with the old script and passes with the new one (commit 7c654c5).
+``make check-antenna`` then passed in the same folder:
+
+::
+
+    antenna: 2 gates above the metal ratio limit of 200, 0 of them above the tolerance of 220; 0 markers of other rules
+    stands gate at (1072.445, 240.885) in palila_rdm: ratio 200.6 (from Metal3, 200.6 there), layers Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+    antenna: PASS
+
+In the same folder, ``make check-views`` passed (26 views; 592 functional and
+598 shift arcs per corner, none outside the tolerance, at each of the three
+corners) and ``make density`` passed (with fill: Activ 38.98%, Metal1 42.62%,
+Metal2 to Metal5 38.33 to 39.51%, TopMetal1 47.71%, every window within the
+limits; TopMetal2 0%). The scan chain file equals that of release 3.3's layout
+above. The views' bad-input cases and ``make compare-models`` against release
+3.3's views were not run.

@@ -360,3 +360,12 @@ the flow's own. Area is the standard-cell area without fill.
      -
      -
      -
+   * - :doc:`033 <033_release34_layout>`
+     - b661b9b
+     - release 3.4, development build: release 3.3's layout fails the strict antenna deck (242.7 and 230.5 on two SRAM address nets); diodes at the SRAMs, four passes (stopped at global route on diodes beyond 40 um, at the tree on diodes on ``clk``, at global route and the ECO on the diode reach), then SIGNOFF PASS (29 checks) with the record written and the strict deck passed (no gate above 220, one at 200.6)
+     - +1.052
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 878,139
