@@ -4,14 +4,41 @@ Palila-RDM integration notes
 Palila-RDM is delivered as a hard block for the chip top. This document gives
 what the chip team needs to place, power, clock and time it. Port behaviour is in
 the interface document (Palila-RDM interface), and the floorplan and budgets are
-derived in the plan (Palila-RDM plan). The current release is 3.3, a new layout
-of release 3.2's function with three repairs in release 3.1's outline, pins,
-floorplan and spare groups, whose abstract, pins and supplies are release 3.0's,
-and the next three sections give what changed with releases 3.3, 3.2 and 3.1. The
+derived in the plan (Palila-RDM plan). The current release is 3.4, a new layout
+of release 3.3's function with antenna diodes at the SRAMs, in release 3.1's
+outline, pins, floorplan and spare groups, whose abstract, pins and supplies are
+release 3.0's, and the next four sections give what changed with releases 3.4,
+3.3, 3.2 and 3.1. The
 other figures are release 3.0's, measured on the recording build of run 023, whose
 layout the release build of commit 9e36998 reproduced (run 025), unless a section
 names another release. Figures that involve the SRAMs rest on the kit's Liberty
 views of RM_IHPSG13_1P_512x32_c2_bm_bist.
+
+Release 3.4
+-----------
+
+Release 3.4 (Palila-RDM release 3.4, runs 033 and 034) is release 3.3's function in
+a new layout with an antenna diode beside each SRAM input and each gate on an SRAM
+output (Palila-RDM plan, Release 3.4). It takes release 3.3's place at the chip
+top:
+
+* The LEF abstract equals release 3.0's below its first line (``make
+  check-lef``).
+* ``clk``'s mean latency to its registers and SRAMs is within 0.1 ns of release
+  3.0's at slow and fast (``make check-clock-latency``): 2.245 ns and 0.918 ns
+  against 2.243 ns and 0.902 ns.
+* The scan chains and their order are release 3.3's (the chain file is the same).
+* Every mask changes. The kit's antenna rule, judged on the GDS with a diffusion
+  counting only from the layer that joins it, finds no gate above 220 and one net
+  at 200.6, inside the block; release 3.3's GDS has two SRAM address nets at 242.7
+  and 230.5.
+* Power on the workload run at typical is 10.97 mW, 4.11 mW of it in the clock
+  trees, and the worst hold slack at fast is +0.042 ns.
+
+Its timing models are its own. They pass the view check at every corner (592
+functional and 598 shift arcs within the tolerance, run 033) and were not compared
+arc by arc with release 3.3's; sign-off holds every port of both releases to the
+same budgets of the constraints.
 
 Release 3.3
 -----------

@@ -47,15 +47,84 @@ Palila-RDM releases
      - runs 030 and 031
      - release 3.2's function with three repairs, in a new layout that drops in
        for release 3.2
+   * - 3.4
+     - 7c654c5
+     - runs 033 and 034
+     - release 3.3's function in a new layout with an antenna diode beside each
+       SRAM input and each gate on an SRAM output, a drop-in for release 3.3
 
 Each release is rebuilt by ``make signoff`` (with ``SIGNOFF_FLAGS=--release``) on a
-checkout of its commit, with an empty build folder. From release 2.0 on, the main
+checkout of its commit, with an empty build folder (release 3.4: with the layout
+built in that folder at commit b661b9b, whose flow inputs are the same files). From release 2.0 on, the main
 line holds release 1.2's function in its sources: the ECO's patched RTL, bench,
 reference model and scan-shift bench are the files in ``rtl/``, ``tb/``, ``model/``
 and ``tests/scan/``, and the ECO's patches, steps and second sign-off level are
 found only in release 1.2's commit. From release 3.3 on, the sources hold release
 3.2's function, and ECO 2's patches, targets and sign-off level stay in ``eco/`` and
 ``signoff/`` for commit b7ea1c7, outside the build.
+
+Release 3.4
+-----------
+
+Release 3.4 of Palila-RDM is release 3.3's function in a new layout, built from
+commit 7c654c5 (Palila-RDM plan, Release 3.4). The flow places an
+``sg13g2_antennanp`` beside each SRAM input that no tie cell drives from beside it
+and beside each gate that an SRAM output drives, except on the SRAMs' clock pins,
+and keeps them through the repairs and the ECO stage. Release 3.3's layout passes
+sign-off's antenna check, which sees the SRAMs only through their abstract; the
+kit's antenna deck, run with a diffusion counting only from the layer that joins
+it to the gate (``make check-antenna``), finds two SRAM address nets in it above the
+limit of 200, at 242.7 and 230.5 from Metal3 (run 033). On release 3.4's GDS that
+deck finds no gate above the tolerance of 220; one net, the input of a repair
+buffer, is at 200.6.
+
+The floorplan, power grid, pins and spare groups are release 3.3's. The LEF
+abstract equals release 3.0's, ``clk``'s latency is within 0.02 ns of release
+3.0's, and the scan chain file equals that of release 3.3's layout (1,435 flops
+per port, 1,022, 1,022 and 1,023 on ``clk``, 456 on ``cfg_clk``, in the same
+order), so release 3.4 replaces release 3.3 at the chip top. Every mask changes.
+
+A fresh clone of commit b661b9b, whose flow inputs are those of commit 7c654c5,
+built the layout with its build folder on an empty cache folder and eight threads;
+moved to commit 7c654c5, it ran ``make signoff SIGNOFF_FLAGS=--release``, which
+found every stage's inputs unchanged (run 034). Its databases and DEF are byte for
+byte those of run 033's layout, on which the record was written, and sign-off gave
+SIGNOFF PASS under the release bars with 30 checks passed, the record among them.
+Every project check passed in the release build's folder, the strict antenna deck
+among them.
+
+Checks of release 3.4
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/palila_rdm.toml --release`` (from ``make signoff``)
+     - SIGNOFF PASS (run 034); figures as recorded by run 033: setup +1.052 ns, hold +0.042 ns
+       at fast, 10.97 mW on the workload run and 4.11 mW in the clock trees,
+       clock-pin slew 109 ps at typical, static drop 0.12%
+   * - strict antenna deck (``make check-antenna``)
+     - no gate above 220; one net at 200.6 from Metal3 stands (runs 033 and 034)
+   * - floorplan, LEF, clock latency and SRAM clock
+     - release 3.3's floorplan, straps and spare groups; the abstract equal to
+       release 3.0's; ``clk`` +0.002 ns at slow and +0.016 ns at fast against
+       release 3.0; bank data registers 0.573 ns behind the SRAMs at slow
+   * - scan chains, scan shift, four-state reset, 512x64 exclusion
+     - 1,435 flops in each port chain, 1,022, 1,022 and 1,023 on ``clk``, 456 on
+       ``cfg_clk``, each shifting its exact length; the four-state simulations of
+       the RTL and both netlists passed; no 512x64 name anywhere
+   * - fill, timing with fill, density
+     - fill placement passed and its bad database refused; worst setup +0.120 ns
+       (the core reset's recovery path into a port's write pointer, 0.93 ns less
+       than without the fill) and worst hold +0.050 ns with the fill tied to
+       ground; every owned layer at least one point above its
+       minimum with the fill (``make density``, run 033)
+   * - hand-off views
+     - 26 views; at each corner all 592 functional and 598 shift arcs within the
+       tolerance (``make check-views`` on run 033's folder, whose layout is this
+       one)
 
 Release 3.3
 -----------

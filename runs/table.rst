@@ -369,3 +369,12 @@ the flow's own. Area is the standard-cell area without fill.
      - 0
      - 0
      - 878,139
+   * - :doc:`034 <034_release_build>`
+     - 7c654c5
+     - release 3.4, release build (layout built at b661b9b, same flow inputs): layout byte for byte run 033's, SIGNOFF PASS under the release bars (30 checks, record 18 of 18), every project check passed, the strict antenna deck among them
+     - +1.052
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 878,139

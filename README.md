@@ -24,9 +24,32 @@ counters. The block is one flat level on IHP SG13G2.
 | 3.1 | 59271a3 | runs/027_release_build.rst (layout: runs/026_spare_groups.rst) | release 3.0 with 53 spare groups for metal-only fixes, a drop-in for release 3.0: the same LEF, `clk` latency within 0.1 ns |
 | 3.2 | b7ea1c7 | runs/029_release_build.rst (ECO: runs/028_eco2.rst) | ECO 2 on release 3.1 in metal and vias only: 10 credits and `out_credit` registered before the count, for the next chip's serializer; seven masks change |
 | 3.3 | a414f2b | runs/031_release_build.rst (layout: runs/030_release33_layout.rst) | release 3.2's function with three repairs (frame source change, withdrawn snapshot acknowledgement, configuration written during a port reset) in a new layout, a drop-in for release 3.2 |
+| 3.4 | 7c654c5 | runs/034_release_build.rst (layout: runs/033_release34_layout.rst) | release 3.3's function in a new layout with an antenna diode beside each SRAM input and each gate on an SRAM output, clean under the strict antenna deck; a drop-in for release 3.3 |
 
 Each release is rebuilt by `make signoff SIGNOFF_FLAGS=--release` on a checkout of
-its commit with an empty build folder.
+its commit with an empty build folder (release 3.4: the layout built at commit
+b661b9b, whose flow inputs are the same files, in that folder).
+
+**Release 3.4, commit 7c654c5, signed off.**
+Release 3.4 is release 3.3's function in a new layout by release 3.3's flow and
+floorplan, with an `sg13g2_antennanp` beside each SRAM input and beside each gate
+that an SRAM output drives (doc/plan.rst, Release 3.4). Release 3.3's layout passes
+sign-off's antenna check, which sees the SRAMs only through their abstract, but
+the kit's antenna deck run with a diffusion counting only from the layer that
+joins it to the gate (`make check-antenna`) finds two SRAM address nets above the
+limit of 200 on Metal3 in it, at 242.7 and 230.5 (runs/033_release34_layout.rst).
+On release 3.4's GDS that deck finds no gate above the tolerance of 220, and one
+net, the input of a repair buffer, at 200.6. A fresh clone with an empty build folder built the layout at commit b661b9b, whose
+flow inputs are those of commit 7c654c5, and moved to 7c654c5 ran `make signoff
+SIGNOFF_FLAGS=--release` on it (runs/034_release_build.rst): its databases and DEF
+equal run 033's byte for byte, sign-off gave SIGNOFF PASS under the release bars
+with 30 checks, the record among them, and every project check passed, the strict
+antenna deck among them. Release 3.4 takes 10.97 mW
+on the workload run and 4.11 mW in the clock trees, with a clock-pin slew of 109 ps
+at typical, setup +1.052 ns and hold at fast +0.042 ns. `clk`'s latency is within
+0.02 ns of release 3.0's, the LEF equals release 3.0's and the scan chains are
+release 3.3's in the same order, so release 3.4 replaces release 3.3 at the chip
+top.
 
 **Release 3.3, commit a414f2b, signed off.**
 Release 3.3 is release 3.2's function with three repairs (doc/plan.rst, Release
@@ -169,39 +192,57 @@ Release 1.2's figures are from run 017, release 2.0's from run 020 and release 3
 run 023 (its recording build, whose layout the release builds of runs 023 and 025
 reproduced) and, for the views and timing with the fill, run 025, release 3.1's from
 run 027, release 3.2's from run 029 (its release build) and release 3.3's from
-run 031 (its release build; the layout and record of run 030), unless the source
-column names another run.
+run 031 (its release build; the layout and record of run 030) and release 3.4's
+from run 033 (its layout and record) and run 034 (its release build), unless the
+source column names another run.
 
-| Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 3.3 | Source |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | +0.826 ns (the count bit through its new inverter), +2.680 ns | +1.249 ns, +2.209 ns | sign-off `slack` |
-| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | +0.009 ns (fast, the same path), +0.118 ns (slow, shift into the new register) | +0.033 ns (fast), +0.118 ns (slow) | sign-off `slack` |
-| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.241 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.413 ns (the core reset's recovery path into a port's write pointer), +0.048 ns | `make fill-timing` |
-| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 to 3.3 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | 11.53 mW | 10.97 mW | sign-off `power`, goal `power_mw` |
-| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 to 3.3 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | 4.70 mW | 4.11 mW (the tree stage leaves the balancing of `clk` to the project's step) | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
-| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 and later | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | 2.244 ns (slow), 0.903 ns (fast), within 0.1 ns of release 3.1's (+0.019, +0.006 ns) | 2.231 ns (slow), 0.912 ns (fast), within 0.1 ns of release 3.0's (-0.012, +0.010 ns) | `make check-clock-latency` |
-| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | 0.490 ns after | 0.572 ns after | `make check-sram-clock` |
-| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s, with 10 credits returned within 7 cycles | 100.0 M words/s, with 10 credits returned within 7 cycles | bench `workload` |
-| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
-| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | unchanged | unchanged | unchanged | bench and unit benches |
-| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates; 1,113 spare cells (16,829 um2) counted apart | release 3.1's cells, none added, removed, moved or resized; 5 spare cells in use | 22,397 logic cells, 9,263 flops, 226 clock gates; 1,113 spare cells counted apart | sign-off `size` |
-| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | release 3.1's (73.0% placed and routed) | 68.33% at the floorplan without the spare cells (69.14% with them), 73.0% placed and routed | sign-off `placement` |
-| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0; release 3.0's for release 3.1; release 3.1's for release 3.2 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | release 3.0's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r31.txt`, with the 53 spare groups and every bank's Metal5 straps; LEF equal to release 3.0's | release 3.1's, held by sign-off's frozen table; LEF equal to release 3.1's | release 3.1's: outline, pins, supply pins, banks, straps and spare groups as `flow/reference/floorplan_r31.txt`; LEF equal to release 3.0's | sign-off `goals`; `make check-floorplan-final` |
-| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | 0.12% | 0.12% | sign-off `ir` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | the same; the kit's extra rules passed on the recording build (run 026) | the same; seven masks change (Metal1 to Metal4, Via1 to Via3) | the same; a new layout, so every mask changes | sign-off `drc`, `lvs`, `antenna` |
-| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | release 3.1's on every layer (Metal4 39.51%, release 3.1 39.52%) | Activ 38.95%, Metal1 to Metal5 38.4 to 42.5%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make density` |
-| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
-| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | the same; the 106 spare flops off the chains, listed by the chain check | chain 4 at 1,023 with the credit register; 105 spare flops off the chains | 1,435 x 4, 1,022 x 2, 1,023, 456; every chain shifts its exact length | `make check-chains-final`, `make scan-shift` |
-| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | the same | the same | the same | `make test-checks`, `make check-macros-final` |
-| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 to 3.3 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | 116 ps (limit 135 ps) | 113 ps (limit 135 ps) | sign-off `clocks` |
-| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | 0.60 ns | 0.40 ns | sign-off `clocks`, `make reports` |
-| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | the same | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
-| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | 26 views, every arc within the tolerance; LEF equal to release 3.1's | 26 views; 592 functional and 598 shift arcs per corner, none outside the tolerance; LEF equal to release 3.0's | `make check-views`, `make check-lef` |
+| Target | Specification | Release 1.2 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 3.3 | Release 3.4 | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at slow, 5% OCV | 8.5 ns (117.6 MHz) | WNS +0.676 ns (func), +2.141 ns (shift, 40 ns) | +1.016 ns, +2.486 ns | +0.855 ns, +1.828 ns | +0.914 ns, +2.680 ns | +0.826 ns (the count bit through its new inverter), +2.680 ns | +1.249 ns, +2.209 ns | +1.052 ns, +2.053 ns | sign-off `slack` |
+| Hold at slow and fast | no negative slack | WNS +0.044 ns (fast), +0.072 ns (slow) | +0.026 ns (fast), +0.091 ns (slow) | +0.009 ns (fast), +0.083 ns (slow) | +0.009 ns (fast; release 3.0 +0.0086), +0.130 ns (slow) | +0.009 ns (fast, the same path), +0.118 ns (slow, shift into the new register) | +0.033 ns (fast), +0.118 ns (slow) | +0.042 ns (fast), +0.124 ns (slow) | sign-off `slack` |
+| Timing with the fill | every group positive | worst setup +0.377 ns, worst hold +0.048 ns, with the fill tied to ground (an estimate on the pessimistic side) | +0.568 ns, +0.025 ns | +0.191 ns (clock-gate enables), +0.034 ns | +0.295 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.241 ns (clock-gate enables), +0.035 ns (SRAM inputs) | +0.413 ns (the core reset's recovery path into a port's write pointer), +0.048 ns | +0.120 ns (the core reset's recovery path into a port's write pointer), +0.050 ns | `make fill-timing` |
+| Power on the workload run, typical | at most 19.0 mW; 12.0 mW for releases 3.0 to 3.4 | 26.43 mW | 11.12 mW | 11.36 mW | 11.52 mW | 11.53 mW | 10.97 mW | 10.97 mW | sign-off `power`, goal `power_mw` |
+| Power in the clock trees | at most 6.0 mW; 4.8 mW for releases 3.0 to 3.4 | 10.71 mW | 4.35 mW | 4.53 mW | 4.70 mW | 4.70 mW | 4.11 mW (the tree stage leaves the balancing of `clk` to the project's step) | 4.11 mW | sign-off `power`, goal `clock_power_mw`; `make power-breakdown` |
+| `clk` mean latency to registers and SRAMs | release 1.2's within 0.1 ns at slow and fast; release 3.0's for release 3.1 and later | 2.619 ns (slow), 1.101 ns (fast) | 2.567 ns, 1.034 ns | 2.243 ns (slow), 0.902 ns (fast), the derivative's own, not held to release 1.2's | 2.225 ns (slow), 0.897 ns (fast), within 0.1 ns of release 3.0's (-0.018, -0.005 ns) | 2.244 ns (slow), 0.903 ns (fast), within 0.1 ns of release 3.1's (+0.019, +0.006 ns) | 2.231 ns (slow), 0.912 ns (fast), within 0.1 ns of release 3.0's (-0.012, +0.010 ns) | 2.245 ns (slow), 0.918 ns (fast), within 0.1 ns of release 3.0's (+0.002, +0.016 ns) | `make check-clock-latency` |
+| SRAM clock against the bank data registers at slow | bank data no earlier than 0.05 ns before the SRAMs (the project's target) | 0.021 ns before | 0.445 ns after | 0.467 ns after | 0.490 ns after | 0.490 ns after | 0.572 ns after | 0.573 ns after | `make check-sram-clock` |
+| Sustained merge rate | at least 99.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s | 100.0 M words/s, with 10 credits returned within 7 cycles | 100.0 M words/s, with 10 credits returned within 7 cycles | 100.0 M words/s, with 10 credits returned within 7 cycles | bench `workload` |
+| Lost words, merge bubbles | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `bench` |
+| SRAM read to prefetch queue | 4 cycles or fewer | 4 cycles, RTL assertion on every read | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | bench and unit benches |
+| Size | about 28,000 cells | 22,178 logic cells and 17 ECO cells, 9,244 flops | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates | 22,307 logic cells, 9,244 flops, 226 clock gates; 1,113 spare cells (16,829 um2) counted apart | release 3.1's cells, none added, removed, moved or resized; 5 spare cells in use | 22,397 logic cells, 9,263 flops, 226 clock gates; 1,113 spare cells counted apart | 22,397 logic cells, 9,263 flops, 226 clock gates; 618 diodes at the SRAMs and 1,113 spare cells counted apart | sign-off `size` |
+| Utilization | 53% at the floorplan; the slot in its place for release 3.0 | 58.5% placed and routed | 56.1% | 68.24% at the floorplan, 72.1% placed and routed, in the slot | 68.24% at the floorplan without the spare cells (69.05% with them), 73.0% placed and routed | release 3.1's (73.0% placed and routed) | 68.33% at the floorplan without the spare cells (69.14% with them), 73.0% placed and routed | release 3.3's floorplan (68.33% without the spare cells), 73.2% placed and routed | sign-off `placement` |
+| Die, pins, grid, banks | 1.6:1, long side south; release 1.2's for release 2.0; the next chip's slot of 1,880 x 1,175 um for release 3.0; release 3.0's for release 3.1; release 3.1's for release 3.2 | 2,123.04 x 1,326.78 um (2.82 mm2) | release 1.2's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r12.txt` | 1,880 x 1,175 um (2.21 mm2), the next chip's slot: core, banks, straps and pin sides and order as `flow/reference/floorplan_r30.txt`; LEF pins as release 2.0's | release 3.0's: outline, pins, supply pins, banks and straps as `flow/reference/floorplan_r31.txt`, with the 53 spare groups and every bank's Metal5 straps; LEF equal to release 3.0's | release 3.1's, held by sign-off's frozen table; LEF equal to release 3.1's | release 3.1's: outline, pins, supply pins, banks, straps and spare groups as `flow/reference/floorplan_r31.txt`; LEF equal to release 3.0's | release 3.3's; LEF equal to release 3.0's | sign-off `goals`; `make check-floorplan-final` |
+| Static IR drop | 3% per rail | 0.10% | 0.07% | 0.13% | 0.12% | 0.12% | 0.12% | 0.12% | sign-off `ir` |
+| DRC, LVS, antennas | clean, no waiver | 0 markers of the main rules, LVS clean with the fill, 0 antenna faults | the same | the same | the same; the kit's extra rules passed on the recording build (run 026) | the same; seven masks change (Metal1 to Metal4, Via1 to Via3) | the same; a new layout, so every mask changes | the same; a new layout, so every mask changes; the strict antenna deck: no gate above 220, one at 200.6 (release 3.3: two SRAM address nets at 242.7 and 230.5) | sign-off `drc`, `lvs`, `antenna`; `make check-antenna` |
+| Density of the block's layers | within the kit's global and window limits, judged in the chip's run | Activ 35.9%, Metal1 to Metal5 35.3 to 40.9%, TopMetal1 43.6%; TopMetal2 0% | Activ 35.3%, Metal1 to Metal5 35.5 to 40.8%, TopMetal1 43.9%, every 800 um window within limits; TopMetal2 0% | Activ 37.3%, Metal1 to Metal5 38.7 to 43.0%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.9% (Activ fill no longer blocked by vias), Metal1 to Metal5 38.4 to 42.8%, TopMetal1 46.2%, each at least one point above its minimum, every window within limits; TopMetal2 0% | release 3.1's on every layer (Metal4 39.51%, release 3.1 39.52%) | Activ 38.95%, Metal1 to Metal5 38.4 to 42.5%, TopMetal1 47.6%, each at least one point above its minimum, every window within limits; TopMetal2 0% | Activ 38.98%, Metal1 to Metal5 38.3 to 42.6%, TopMetal1 47.7%, each at least one point above its minimum, every window within limits; TopMetal2 0% | `make check-antenna` | the kit's antenna deck on the final GDS (`ANTENNA_GDS` for another), changed at run time so that a diffusion protects a gate only from the metal layer that joins it (`scripts/check_antenna_strict.sh`, report in `build/reports/antenna.txt`); fails on a gate above 220, lists those between 200 and 220 as standing, and fails on a report it cannot read in full. About 9 minutes on eight threads |
+| `make check-antenna-cases` | the strict antenna check on small generated layouts (a long wire on an inverter alone, with a diode joined on Metal1 and on Metal3, at a ratio that stands, with a relative work folder) and its refusal of a missing layout, a wrong top cell and five broken reports |
+| `make density` |
+| Coverage, mutants (release: own bench) | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 99.3%; 29 of 30, 20 of 20 (the survivor is the parity counter's saturation limit, which only the extra bench reaches) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | 100%, 99.3%; 29 of 30, 20 of 20 (the same survivor) | sign-off `coverage`, `mutants`; doc/verification.rst |
+| Scan | eight chains within domains | 1,431 x 4, 1,022 x 3, 454; every chain shifts its exact length | the same | the same | the same; the 106 spare flops off the chains, listed by the chain check | chain 4 at 1,023 with the credit register; 105 spare flops off the chains | 1,435 x 4, 1,022 x 2, 1,023, 456; every chain shifts its exact length | 1,435 x 4, 1,022 x 2, 1,023, 456; every chain shifts its exact length | `make check-chains-final`, `make scan-shift` |
+| No 512x64 macro | none in netlist, DEF, GDS | none; a 512x64 instance fails to link | the same | the same | the same | the same | the same | the same | `make test-checks`, `make check-macros-final` |
+| Clock slew at typical | 150 ps at register clock pins; 135 ps for releases 3.0 to 3.4 | 85 ps | 145 ps | 117 ps (limit 135 ps) | 116 ps (limit 135 ps) | 116 ps (limit 135 ps) | 113 ps (limit 135 ps) | 109 ps (limit 135 ps) | sign-off `clocks` |
+| clk skew at slow | none | 0.28 ns | 0.52 ns | 0.55 ns | 0.60 ns | 0.60 ns | 0.40 ns | 0.41 ns | sign-off `clocks`, `make reports` |
+| TopMetal2 | left to the chip (TM2.bR) | no shape on TopMetal2, fill included | the same | the same | the same | the same | the same | the same | `make check-floorplan-final`, `make check-fill-final`, `make check-views` |
+| Hand-off views | GDS, LEF, timing model, pin orders; release 2.0's LEF equal to release 1.2's | every model arc within the summed tolerance (2.9 ps at slow), largest difference 1.5 ps | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 1.2's | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.4 ps; LEF with release 2.0's pins in the slot | 26 views; 592 functional and 597 shift arcs per corner within the summed tolerance (2.0 ps at slow, 4.2 ps on outputs), largest difference 1.5 ps; LEF equal to release 3.0's | 26 views, every arc within the tolerance; LEF equal to release 3.1's | 26 views; 592 functional and 598 shift arcs per corner, none outside the tolerance; LEF equal to release 3.0's | 26 views; 592 functional and 598 shift arcs per corner, none outside the tolerance; LEF equal to release 3.0's | `make check-views`, `make check-lef` |
 
 The SRAM figures rest on the kit's Liberty views of RM_IHPSG13_1P_512x32_c2_bm_bist
 at all three corners; LVS treats the SRAMs as the kit's black boxes.
 
 ## Closed, open and unchecked
+
+Closed in release 3.4:
+
+- Release 3.3's GDS breaks the kit's antenna rule on two SRAM address nets (242.7
+  and 230.5 from Metal3, against 200), which sign-off's antenna check and the
+  flow's `check_antennas` do not see, since they read an SRAM only through its
+  abstract. The flow now places an `sg13g2_antennanp` beside each SRAM input and
+  each gate on an SRAM output at detailed placement, moves the diodes that the
+  repairs leave behind to the pins' new nets at global route and after the ECO
+  stage, and stops where such a pin has no diode within 60 um. `make
+  check-antenna` (in `make signoff`) runs the kit's deck with a diffusion counting
+  only from the layer that joins it; on release 3.4's GDS it finds no gate above
+  220 (runs/033_release34_layout.rst).
+- The bench changes below, made on the main line after release 3.3, are in
+  release 3.4.
 
 Closed on the main line after release 3.3 (bench only; the design is release 3.3's):
 
@@ -339,6 +380,27 @@ Closed in release 2.0:
 
 Open or unchecked:
 
+- One net of release 3.4, the input of a global-route repair buffer
+  (`fanout10160`, not an SRAM's), stands at an antenna ratio of 200.6 from Metal3
+  under the strict deck, above the limit of 200 and within the tolerance of 220.
+- The SRAMs' clock pins get no diode, since the tree builder crashed with diodes
+  on `clk`; the strict deck finds none of those nets above 200 in release 3.4.
+- The diode check's reach of 60 um rests on the SRAM inputs' gate area in their
+  LEF and on the share of the limit that the SRAM's own metal takes (82 of 200);
+  it was raised from 40 um after the flow stopped on it with diodes 41 to 54 um
+  from their pins, and the strict deck on the GDS is what judges the result.
+  Diodes stand up to 57.7 um from SRAM inputs and 38.1 um from gates on SRAM
+  outputs, and a tie cell up to 56.3 um from a tied input.
+- Releases 3.2 and earlier and the ECO 2 level were not run through the strict
+  antenna deck; release 3.3 fails it (runs/033_release34_layout.rst).
+- Timing with the fill tied to ground leaves +0.120 ns on the core reset's
+  recovery path into a port's write pointer, 0.93 ns less than without the fill
+  (release 3.3: +0.413 ns).
+- Only the routing stages are pinned to eight threads. On release 3.3's inputs
+  the stages up to the tree gave the same databases at four and at eight threads,
+  and global route to the final stage the same logs (run 033); other stages and
+  thread counts were not compared.
+
 - The tree stage now removes the tree builder's latency padding of `clk` and leaves
   its balancing to the project's step, after the builder's padding put the first
   layout of release 3.3 0.186 ns later than release 3.0 at slow
@@ -443,9 +505,9 @@ sign-off command `signoff`, which is required: only its SIGNOFF PASS is a sign-o
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's bad inputs, `signoff --early` on the placed database, and the Murphi models (`make model`) |
+| `make ci` | testbench, mutants and coverage under sign-off, the unit benches, the deserializer proof and its bad inputs, the flow through scan stitching with the spare groups, the floorplan, macro and chain checks, the checks' own bad-input tests, the four-state simulation of the RTL and the synthesized netlist, the LEF check's and the strict antenna check's bad inputs, `signoff --early` on the placed database, and the Murphi models (`make model`) |
 | `make src` | the bench and reference model that sign-off reads: release 3.1's `tb/palila_rdm_tb.sv` and `model/palila_rdm_model.sv`, which stay as they are, with `tb/palila_rdm_tb.patch` and `model/palila_rdm_model.patch` applied, in `build/src` |
-| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, and the spare flops' clock leaves); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every stage from synthesis to GDS, fill included, the whole sign-off run, then the project's own checks (floorplan with the spare groups, 512x64, chains, fill placement and its bad input, timing with fill, the checks' own tests, scan shift, four-state reset on the RTL and the synthesized and final netlists, the LEF abstract against release 3.0's, `clk` latency against release 3.0's, the SRAM clock against the bank data registers, the spare flops' clock leaves, and the strict antenna deck with its bad inputs); fails if any fails; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views in `build/views` (doc/release.rst) |
 | `make check-views` | each view against the final layout and flat timing |
 | `make check-lef` | `build/views/palila_rdm.lef` against release 3.0's abstract in `flow/reference/palila_rdm_r30.lef`, which it must equal byte for byte below the reference's first line. The signal pins must also keep their directions, uses, layers, edges and order along each edge, VDD and VSS their use and layer, and SIZE must equal `die_width` by `die_height` of `flow/outline.tcl` |
